@@ -48,6 +48,9 @@ moves. ``cfg_out_ready`` goes straight to the load enable of the output
 register, so ``cfg_out`` moves one word every cycle under steady ready, and a
 sink whose ready follows valid one cycle late sees every word once.
 ``cfg_in_ready`` and ``fb_ready`` come from registers and may drop at any time.
+``cfg_in_ready`` drops for the cycle after each header word and while a read
+response is being sent, because every word is decoded on the edge after it
+moves and never waits in a buffer.
 ``sample_*`` has no back-pressure and is never stalled.
 
 Sample to LLR
@@ -159,9 +162,9 @@ Order where requests meet
 -------------------------
 
 - **Table write against a symbol of its bin.** A symbol captured at edge ``t``
-  uses the tables as they stand after edge ``t + 8``. A direct write lands a
-  fixed number of cycles after its TABLE_COMMIT word moves (given in the
-  specification), so its effect is exact. An inverter write lands within one
+  uses the tables as they stand after edge ``t + 8``. A direct write whose
+  TABLE_COMMIT word moves at edge ``m`` lands at edge ``m + 5``, so a vector
+  captured at edge ``t`` uses the new entry exactly when ``t >= m - 3``. An inverter write lands within one
   inversion time of its freeze. The entry is written whole in one cycle in all
   tiles, so a symbol sees either the old or the new entry, never a mix.
 - **Feedback update against freeze and inverter read.** Items are applied in
@@ -170,7 +173,8 @@ Order where requests meet
   words only, which no update writes.
 - **Datapath register write against a vector.** THRESH, GUARD and LLR_SCALE
   change for a whole vector at once. Vectors within 24 cycles of the write may
-  use either value.
+  use either value. As built, a write whose word moves at edge ``w`` reaches
+  LLR_SCALE for vectors with ``t >= w - 5``.
 - **cfg_in against a back-pressured cfg_out.** A read response waits in the
   output register and cfg_in stalls; no word is lost or sent twice.
 - **A reset against a transfer in flight.** A transfer that moved before the

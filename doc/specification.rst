@@ -97,7 +97,8 @@ For a symbol ``x`` with bin ``b``, using entry ``b``:
 7. ``mx(i) = min_j D(i,j)`` and ``my(j) = min_i D(i,j)``
 8. for X bit ``n``: ``h0 = min mx(i)`` over ``i`` with bit ``n`` clear, ``h1``
    the same with the bit set; Y bits likewise from ``my``
-9. ``LLR = clamp((2 (h1 - h0) LLR_SCALE + 1) >>> (lsh + 1), -31, 31)``
+9. ``LLR = clamp(((h1 - h0) LLR_SCALE + H) >>> lsh, -31, 31)``, rounded to
+   nearest with ``H = 2^(lsh-1)`` for ``lsh > 0`` and 0 otherwise
 
 ``D`` is the Mahalanobis distance ``(e - p)' M (e - p)`` in half-LSB units,
 less the term ``e' M e`` that every point shares, divided by 1024. A positive

@@ -164,8 +164,10 @@ Order where requests meet
 - **Table write against a symbol of its bin.** A symbol captured at edge ``t``
   uses the tables as they stand after edge ``t + 8``. A direct write whose
   TABLE_COMMIT word moves at edge ``m`` lands at edge ``m + 5``, so a vector
-  captured at edge ``t`` uses the new entry exactly when ``t >= m - 3``. An inverter write lands within one
-  inversion time of its freeze. The entry is written whole in one cycle in all
+  captured at edge ``t`` uses the new entry exactly when ``t >= m - 3``. The inverter takes 280 cycles a bin (one
+  more for every cycle that a direct write or the estimator holds it off), so
+  the ``k``-th marked bin of a freeze lands at most ``280 k`` cycles after the
+  freeze is taken, plus those hold-offs. The entry is written whole in one cycle in all
   tiles, so a symbol sees either the old or the new entry, never a mix.
 - **Feedback update against freeze and inverter read.** Items are applied in
   acceptance order, and a freeze takes exactly the items applied before it. An

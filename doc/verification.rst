@@ -1,0 +1,159 @@
+Verification
+============
+
+The top level is checked by one self-checking testbench, ``gabbro_sdm_tb``,
+against an untimed bit-exact model of the specification. The bench drives
+every port of one ``gabbro_sdm`` instance (``dut``), predicts every output
+from the model and prints ``BENCH PASS`` or ``BENCH FAIL`` as its last line.
+It uses no DPI, writes no files, overrides no parameters and never looks
+inside the design, so the same runs serve the RTL, the synthesized netlist and
+the final netlist.
+
+Reference model
+---------------
+
+The model is a SystemVerilog package of functions and two classes. It follows
+the specification step by step on 64-bit integers, which are wide enough that
+no intermediate value of the inverter or the tile wraps.
+
+- The pattern unit gives the bins of a vector from its eight lanes, the two
+  guard pairs and their valid flags.
+- The tile gives the six LLRs of a symbol from a table entry, the sample and
+  LLR_SCALE. An invalid entry gives six zeros.
+- The estimator class holds the 32 statistics words with their seeded flags,
+  and the bank, touched and fresh flags of every bin. It applies items in
+  acceptance order, takes freezes and runs the inverter over the marked bins,
+  with ERR_SKIP and ERR_PIVOT outcomes.
+- The inverter gives the entry of a statistics word and, on the default
+  statistics, the default entry.
+- The register file class decodes packets, keeps the registers and counters,
+  and returns the response words and the actions of each write.
+
+We checked the model against the worked cases of the specification. With
+64 LSB^2 of noise and no floor the diagonal is 256 with ``lsh`` 11, and the
+default entry (SIGMA0SQ 8192, COV_FLOOR 128) has a diagonal of 504, no
+off-diagonal terms, no mean shift and ``lsh`` 12.
+
+How the bench checks
+--------------------
+
+Every input is driven on the falling edge of its clock and every output is
+sampled on the rising edge. ``clk_dsp`` takes its period from ``+period_ns``.
+``clk_fec`` runs at 1.212 ns and starts 0.377 ns in, so that its edges never
+line up with those of ``clk_dsp``. A watchdog ends a run at 400 us.
+
+The LLRs of a vector captured at edge ``t`` must leave at edge ``t + 19`` with
+``llr_valid`` equal to the vector's ``sample_valid``. The bin of each lane is
+computed from the captured samples and from ``guard_n_in`` and ``guard_s_in``
+at edge ``t + 1 + K + V``, with the guard powers taken as 0 when the vector
+``t + V`` was invalid. The neighbour model drives the guard inputs with the
+neighbours' lanes delayed by one edge plus the link register ``K``.
+
+Table writes do not show at the ports, so the bench keeps, for every bin, the
+entries that a symbol may legally use, each with an order. A symbol must match
+one of them, and a match on a later entry retires the earlier ones.
+
+- A direct write (TABLE_COMMIT) replaces the entry exactly for symbols with
+  ``t + 8`` at or after its landing edge, 5 edges after the commit word moves.
+- An inverter write may be used from its freeze request on and must be used
+  from its deadline on. The deadline allows 2,000 cycles per bin behind the
+  inverter's earlier work.
+- Once STATUS shows no freeze pending and the inverter idle, with FREEZES equal
+  to the model's count, every requested write has landed and only the newest
+  entries stay legal.
+- A clk_dsp reset makes every bin invalid, then allows the default entry.
+- A configuration freeze while feedback still flows covers an unknown prefix of
+  the items. Each prefix gives one alternative entry, and the symbols must
+  agree with one of them.
+
+Vectors captured from 19 cycles before to 24 cycles after a write to THRESH,
+GUARD or LLR_SCALE are checked for ``llr_valid`` only.
+
+Responses on ``cfg_out`` are predicted when the request word moves on
+``cfg_in``, since packets are served in order. Registers that the hardware
+changes (STATUS to ERR_SKIP) are compared only where the run knows them, and
+CFG_ERRORS is always compared. Counters are read back at quiet points and
+compared with the model.
+
+Around a reset the bench checks the following, counting edges from the first
+edge after the assertion (``a``) and after the release (``d``) of the input.
+
+====================== =============================================================
+item                   rule
+====================== =============================================================
+``cfg_in_ready``       low from edge ``a + 3`` to ``d + 1`` of a clk_dsp reset
+``cfg_out_valid``      low from edge ``a + 5`` to ``d + 1`` of a clk_dsp reset
+``fb_ready``           low from clk_fec edge ``a + 3`` (``a + 8`` for ``rst_dsp_n`` alone) to ``d + 1``
+``llr_valid``          low for vectors that would leave after ``a + 4`` and are captured up to ``d + 1``
+first vectors          captured at ``d + 2`` to ``d + 4``, checked if ``llr_valid`` is high
+later vectors          fully checked, with LLRs of 0 until the default lands
+held transfers         the read and the item held through the reset are served
+statistics             restart from the default, checked through a freeze and its entries
+====================== =============================================================
+
+Runs
+----
+
+Each run is one plusargs entry, and ``+period_ns`` is added last. Run times
+are for the RTL on one core.
+
+============== ===================================================== ==========================================
+run            drives                                                checks
+============== ===================================================== ==========================================
+workload       3,000 cycles of valid vectors whose lanes change      every LLR, ``symbols_per_cycle``,
+               ring on every symbol, feedback on every clk_fec       ``latency_cycles``, counters and tables
+               cycle, automatic freezes every 8 items                 after the feedback stops
+idle           clocks only, then register reads                      ``llr_valid`` low, ID, CONTROL, STATUS
+reset_dsp      ``rst_dsp_n`` alone at 8 phases of the clk_fec cycle  the reset rules above, the default table,
+               in traffic and twice with the link idle, each from    counters cleared, held read and item served,
+               a random configuration                                statistics from the default
+reset_fec      ``rst_fec_n`` alone, as above                         tables and LLRs run on, held item served,
+                                                                     statistics from the default
+reset_both     both inputs together, as above                        as reset_dsp
+cfg            300 random packets under random ready, ready one      every response word once and in order,
+               cycle behind valid, steady ready and a long stall;    register values, CFG_ERRORS, ``cfg_in``
+               bad opcodes, unmapped and read-only addresses         stalling behind a blocked ``cfg_out``
+freeze         a configuration freeze at 26 offsets across a burst   frozen statistics through the entries and
+               of 6 items of one bin, then a freeze after the        the LLRs, FREEZES and FB_ITEMS; automatic
+               feedback stops; automatic freezes at FREEZE_COUNT     freezes covering exactly FREEZE_COUNT items
+               0 to 4
+table          direct writes to the bin of every symbol, repeated    the exact landing edge of every write,
+               and to other bins, with gaps in ``sample_valid``      whole-entry updates, TABLE_WRITES
+corner         extreme entries and samples, LLR_SCALE 0 and 255,     LLR and distance saturation (both must
+               singular covariance, a copied component in each row,  occur), ERR_PIVOT, ERR_SKIP, kept entries,
+               MIN_COUNT 15 and 0, LEAK 0 and 7, COV_FLOOR 0,        reloaded defaults
+               PIVOT_FLOOR below 64, an empty freeze, LOAD_DEFAULTS
+guard          every ``V`` and ``K`` on each side with a neighbour   bins through distinct entries in all 16
+               model, valid vectors and 35 % gaps                    bins, ``guard_n_out`` and ``guard_s_out``
+============== ===================================================== ==========================================
+
+The review cases are covered as follows.
+
+========================================================= ==================================
+review case                                               runs
+========================================================= ==================================
+``rst_dsp_n`` with the link idle                          reset_dsp, reset_both (idle rounds)
+reset exit with no default table                          every run (power-up), reset runs
+rounding and bias of the leaky update                     workload, freeze, corner, reset runs
+two-word read under registered ready                      cfg
+items lost on ``rst_dsp_n`` alone                         reset_dsp
+freeze between the read and write of an update            freeze
+tile size of the min trees                                no run (synthesis)
+first item at full weight, MIN_COUNT                      freeze, corner
+guard link with no register                               guard
+estimator clock stopping inside an update                 freeze
+gaps in ``sample_valid``                                  guard, table, reset runs
+ready on the edge the logic enters reset                  reset runs
+========================================================= ==================================
+
+Figures
+-------
+
+The workload run prints two figures.
+
+===================== =====================================================================
+figure                meaning
+===================== =====================================================================
+``symbols_per_cycle`` LLR vectors out per cycle over the 3,000-cycle window, times 8 (must be 8)
+``latency_cycles``    edges from the capture of the first vector of the window to its LLRs (19)
+===================== =====================================================================

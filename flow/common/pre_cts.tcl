@@ -1,0 +1,3 @@
+# CLOCK WIRES
+# The platform estimates clock wires at 51 ohm/um, but the tree runs on M4 to M6 at 12 to 20.
+set_wire_rc -clock -layer M5

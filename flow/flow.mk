@@ -1,0 +1,47 @@
+# PHYSICAL DESIGN
+# Each stage restarts from the database that the stage before saved under $(TILE_WORK).
+
+TILE_WORK ?= build/tile
+TILE_RESULTS = $(TILE_WORK)/results/asap7/sdm_tile/base
+TILE_REPORTS = $(TILE_WORK)/reports/asap7/sdm_tile/base
+
+# The platform sets DONT_USE_CELLS itself, so the list must come from the command line. DFFHQx4
+# has no scan twin, and SDFH is allowed so that the resizer can size the swapped scan flops.
+TILE_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4* DFFLQx4*
+
+TILE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=flow/tile/config.mk WORK_HOME=$(TILE_WORK) \
+  DONT_USE_CELLS='$(TILE_DONT_USE)'
+
+.PHONY: tile-synth tile-floorplan tile-place tile-ci tile-reports tile-clean
+
+tile-synth:
+	$(TILE_ORFS) clean_synth
+	$(TILE_ORFS) synth
+	$(TILE_ORFS) synth-report
+
+tile-floorplan: | $(TILE_RESULTS)/1_synth.odb
+	$(TILE_ORFS) do-floorplan
+
+tile-place: | $(TILE_RESULTS)/2_floorplan.odb
+	$(TILE_ORFS) do-place
+
+$(TILE_RESULTS)/1_synth.odb:
+	$(TILE_ORFS) synth
+
+$(TILE_RESULTS)/2_floorplan.odb: | $(TILE_RESULTS)/1_synth.odb
+	$(TILE_ORFS) do-floorplan
+
+# Any single step of the stock flow, such as tile-step-do-3_5_place_dp.
+tile-step-%:
+	$(TILE_ORFS) $*
+
+# CI stops after global placement.
+tile-ci:
+	$(TILE_ORFS) 3_3_place_gp
+
+tile-reports:
+	$(TILE_ORFS) run RUN_SCRIPT=scripts/tile_report.tcl RUN_LOG_NAME_STEM=tile_report
+
+tile-clean:
+	rm -rf $(TILE_WORK)

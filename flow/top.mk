@@ -1,0 +1,61 @@
+# TOP LEVEL
+# The top reads the tile as a hardened macro, from the views in $(TOP_VIEWS).
+
+TOP_WORK ?= build/top
+TOP_RESULTS = $(TOP_WORK)/results/asap7/gabbro_sdm/base
+TOP_VIEWS = $(TOP_WORK)/tile_views
+TILE_VIEW_STAGE ?= 3_place
+
+# Same list as the tile's, from the command line for the same reason.
+TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4* DFFLQx4*
+
+TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=flow/top/config.mk WORK_HOME=$(TOP_WORK) \
+  DONT_USE_CELLS='$(TOP_DONT_USE)' TILE_VIEWS=$(TOP_VIEWS)
+
+# The tile's own configuration gives the libraries. Its work area is only read.
+TILE_VIEW_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=flow/tile/config.mk WORK_HOME=$(TOP_VIEWS)/work \
+  DONT_USE_CELLS='$(TILE_DONT_USE)' RUN_SCRIPT=flow/top/tile_views.tcl \
+  TILE_SDC=flow/tile/sdm_tile.sdc TILE_VIEW_DIR=$(TOP_VIEWS)
+
+# Before the tile's own tree exists, the slow session builds one for the views.
+ifeq ($(TILE_VIEW_STAGE),3_place)
+TILE_VIEW_SLOW = TILE_VIEW_SOURCE=$(TILE_RESULTS)/3_place.odb TILE_VIEW_TREE=$(TOP_VIEWS)/sdm_tile_tree.odb
+TILE_VIEW_FAST = TILE_VIEW_SOURCE=$(TOP_VIEWS)/sdm_tile_tree.odb
+else
+TILE_VIEW_SLOW = TILE_VIEW_SOURCE=$(TILE_RESULTS)/$(TILE_VIEW_STAGE).odb
+TILE_VIEW_FAST = $(TILE_VIEW_SLOW)
+endif
+
+.PHONY: top-tile-views top-synth top-floorplan top-place top-reports top-picture top-clean
+
+top-tile-views:
+	$(TILE_VIEW_ORFS) run TILE_VIEW_CORNER=slow $(TILE_VIEW_SLOW) RUN_LOG_NAME_STEM=tile_views_slow
+	$(TILE_VIEW_ORFS) run TILE_VIEW_CORNER=fast $(TILE_VIEW_FAST) RUN_LOG_NAME_STEM=tile_views_fast
+
+top-synth:
+	$(TOP_ORFS) clean_synth
+	$(TOP_ORFS) synth
+	$(TOP_ORFS) synth-report
+
+top-floorplan: | $(TOP_RESULTS)/1_synth.odb
+	$(TOP_ORFS) do-floorplan
+
+top-place: | $(TOP_RESULTS)/2_floorplan.odb
+	$(TOP_ORFS) do-place
+
+$(TOP_RESULTS)/1_synth.odb:
+	$(TOP_ORFS) synth
+
+$(TOP_RESULTS)/2_floorplan.odb: | $(TOP_RESULTS)/1_synth.odb
+	$(TOP_ORFS) do-floorplan
+
+top-reports:
+	$(TOP_ORFS) run RUN_SCRIPT=flow/top/report.tcl RUN_LOG_NAME_STEM=top_report
+
+top-picture:
+	$(TOP_ORFS) run RUN_SCRIPT=flow/top/picture.tcl RUN_LOG_NAME_STEM=top_picture
+
+top-clean:
+	rm -rf $(TOP_RESULTS) $(TOP_WORK)/logs $(TOP_WORK)/reports $(TOP_WORK)/objects

@@ -1,0 +1,66 @@
+export DESIGN_NAME = gabbro_sdm
+export DESIGN_NICKNAME = gabbro_sdm
+export PLATFORM = asap7
+export NUM_CORES = 4
+
+# SOURCES
+# The tile's RTL is left out, so that its Liberty view defines it as a black box. Read by slang
+# as a black box, it would keep its parameters, which the Liberty cell lacks.
+DESIGN_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+export VERILOG_FILES = $(filter-out rtl/sdm_tile%.sv,$(DESIGN_FILES))
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE = flow/top/gabbro_sdm.sdc
+# The flow erases SDC_FILE after synthesis; the post-tree hook reads the SDC by this name.
+export DESIGN_SDC_FILE = $(SDC_FILE)
+
+# MACROS
+# The tile's views come from flow/top/tile_views.tcl.
+TILE_VIEWS ?= build/top/tile_views
+REGFILE = $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_32x46.lef
+REGFILE_LIB = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_32x46.lib
+export ADDITIONAL_LEFS = $(TILE_VIEWS)/sdm_tile.lef $(REGFILE)
+export ADDITIONAL_LIBS = $(TILE_VIEWS)/sdm_tile_slow.lib $(REGFILE_LIB)
+export GDS_ALLOW_EMPTY = fake.*
+
+# LIBRARIES
+# The first flavour gives the flops and the clock buffers. The register file has a typical view
+# only, so the SDC derates it at both corners.
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TILE_VIEWS)/sdm_tile_slow.lib $(REGFILE_LIB)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TILE_VIEWS)/sdm_tile_fast.lib $(REGFILE_LIB)
+
+# SYNTHESIS
+# The same choices as the tile, for the inverter's and estimator's arithmetic.
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export ABC_AREA = 0
+export SYNTH_CANONICALIZE_TCL = flow/top/synth_keep.tcl
+# The inverter's microcode (256 x 19 bits) becomes a ROM, which is mapped to logic.
+export SYNTH_MEMORY_MAX_BITS = 8192
+
+# FLOORPLAN
+export DIE_AREA = 0 0 487.62 394.20
+export CORE_AREA = 1.08 1.08 486.54 393.12
+export FOOTPRINT_TCL = flow/top/floorplan.tcl
+export POST_FLOORPLAN_TCL = flow/common/scan_swap.tcl
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export PDN_TCL = flow/top/pdn.tcl
+export MAX_ROUTING_LAYER = M7
+
+# PLACEMENT
+export PLACE_DENSITY = 0.60
+
+# CLOCK TREE
+export PRE_CTS_TCL = flow/common/pre_cts.tcl
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = flow/common/post_cts.tcl
+
+# REPAIR
+export HOLD_SLACK_MARGIN = 10
+
+# FINAL REPORT
+export PRE_FINAL_REPORT_TCL = flow/top/layer_rc.tcl

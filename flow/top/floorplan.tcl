@@ -1,0 +1,145 @@
+set block [ord::get_db_block]
+set ::dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set die_width [expr {[$die dx] / double($::dbu)}]
+set die_height [expr {[$die dy] / double($::dbu)}]
+
+# PLACEMENT GRID
+# The flow sources this script inside a procedure, so the grid lives in globals.
+set row [lindex [$block getRows] 0]
+set ::core_x [expr {[$core xMin] / double($::dbu)}]
+set ::core_y [expr {[$core yMin] / double($::dbu)}]
+set ::site_width [expr {[[$row getSite] getWidth] / double($::dbu)}]
+set ::row_height [expr {[[$row getSite] getHeight] / double($::dbu)}]
+
+proc on_sites {x} {
+  return [expr {$::core_x + round(($x - $::core_x) / $::site_width) * $::site_width}]
+}
+proc on_rows {y} {
+  return [expr {$::core_y + round(($y - $::core_y) / $::row_height) * $::row_height}]
+}
+proc um {value} {
+  return [expr {round($value * $::dbu)}]
+}
+
+# TILES
+# Instance names keep the netlist's escaped brackets. Two rows of four. The south row stands R0 and the north row MX, so that every tile's pin edge
+# faces the spine between them. Lanes 0 to 3 run west to east in the north row, 4 to 7 in the south.
+set edge_margin 2.16
+set channel 8.1
+set tiles {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "sdm_tile"} {
+    regexp {g_lane\\?\[([0-9]+)\\?\]} [$inst getName] -> lane
+    dict set tiles $lane $inst
+  }
+}
+if {[dict size $tiles] != 8} {
+  utl::error FLW 920 "Expected eight sdm_tile instances, found [dict size $tiles]"
+}
+set tile_master [[dict get $tiles 0] getMaster]
+set tile_width [expr {[$tile_master getWidth] / double($::dbu)}]
+set tile_height [expr {[$tile_master getHeight] / double($::dbu)}]
+
+set south_y [on_rows $edge_margin]
+set north_y [on_rows [expr {$die_height - $edge_margin - $tile_height}]]
+set spine_bottom [expr {$south_y + $tile_height}]
+set spine_top $north_y
+if {$die_width < 2 * $edge_margin + 4 * $tile_width + 3 * $channel} {
+  utl::error FLW 921 "Die is too narrow for four tiles and three channels of $channel um"
+}
+
+dict for {lane inst} $tiles {
+  set column [expr {$lane % 4}]
+  set x [on_sites [expr {$edge_margin + $column * ($tile_width + $channel)}]]
+  if {$lane < 4} {
+    place_macro -macro_name [$inst getName] -location [list $x $north_y] -orientation MX
+  } else {
+    place_macro -macro_name [$inst getName] -location [list $x $south_y] -orientation R0
+  }
+  $inst setPlacementStatus FIRM
+}
+puts [format "Spine from %.3f to %.3f um, %.2f um high" $spine_bottom $spine_top \
+  [expr {$spine_top - $spine_bottom}]]
+
+# REGISTER FILES
+# One row across the middle of the spine, centred on the channel that brings the feedback and
+# configuration pins down. Their pins are all on the west edge, and each keeps a gap there for
+# the hold buffers of its inputs.
+set regfiles {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeregfile_32x46"} {
+    regexp {g_sram\\?\[([0-9]+)\\?\]} [$inst getName] -> index
+    dict set regfiles $index $inst
+  }
+}
+if {[dict size $regfiles] != 6} {
+  utl::error FLW 922 "Expected six register files, found [dict size $regfiles]"
+}
+set regfile_master [[dict get $regfiles 0] getMaster]
+set regfile_width [expr {[$regfile_master getWidth] / double($::dbu)}]
+set regfile_height [expr {[$regfile_master getHeight] / double($::dbu)}]
+set pin_gap 16.2
+set regfile_pitch [expr {$regfile_width + $pin_gap}]
+set first_x [expr {$die_width / 2 - 3 * $regfile_pitch + $pin_gap}]
+set regfile_y [on_rows [expr {($spine_bottom + $spine_top - $regfile_height) / 2}]]
+foreach index [lsort -integer [dict keys $regfiles]] {
+  set inst [dict get $regfiles $index]
+  set x [on_sites [expr {$first_x + $index * $regfile_pitch}]]
+  place_macro -macro_name [$inst getName] -location [list $x $regfile_y] -orientation R0
+  $inst setPlacementStatus FIRM
+}
+
+# HALOS AND BLOCKAGES
+# Every top cell goes into the spine. The tile rows are blocked whole, edges and channels too.
+set halo 2.0
+foreach inst [concat [dict values $tiles] [dict values $regfiles]] {
+  set box [$inst getBBox]
+  odb::dbBox_create $inst [expr {[$box xMin] - [um $halo]}] [expr {[$box yMin] - [um $halo]}] \
+    [expr {[$box xMax] + [um $halo]}] [expr {[$box yMax] + [um $halo]}]
+}
+odb::dbBlockage_create $block [$core xMin] [$core yMin] [$core xMax] \
+  [um [expr {$spine_bottom + $halo}]]
+odb::dbBlockage_create $block [$core xMin] [um [expr {$spine_top - $halo}]] [$core xMax] \
+  [$core yMax]
+
+# PINS
+proc bus_bits {name width} {
+  set bits {}
+  for {set bit 0} {$bit < $width} {incr bit} {
+    lappend bits "$name\[$bit\]"
+  }
+  return $bits
+}
+proc pin_region {edge from to names} {
+  set_io_pin_constraint -group -order -pin_names $names \
+    -region [format "%s:%.3f-%.3f" $edge $from $to]
+}
+
+# Samples enter on the west and the LLRs leave on the east, both along the spine.
+set spine_pin_low [expr {$spine_bottom + 2 * $halo}]
+set spine_pin_high [expr {$spine_top - 2 * $halo}]
+pin_region left $spine_pin_low $spine_pin_high [concat sample_valid [bus_bits sample_data 256]]
+pin_region right $spine_pin_low $spine_pin_high [concat llr_valid [bus_bits llr_data 288]]
+
+# The guard links run over the west tiles on M7 to the pattern unit.
+set west_low [expr {$edge_margin + $halo}]
+set west_high [expr {$edge_margin + $tile_width - $halo}]
+pin_region top $west_low $west_high [concat [bus_bits guard_n_in 64] [bus_bits guard_n_out 64]]
+pin_region bottom $west_low $west_high [concat [bus_bits guard_s_in 64] [bus_bits guard_s_out 64]]
+
+# Clocks, resets, configuration and feedback come down the middle channel from the north, and
+# the scan pins up it from the south. The band is wider than the channel, by a short jog in the
+# margin at each side.
+set centre [expr {$die_width / 2}]
+set band 6.5
+pin_region top [expr {$centre - $band}] [expr {$centre + $band}] \
+  [concat cfg_in_valid cfg_in_ready [bus_bits cfg_in_data 32] \
+     cfg_out_valid cfg_out_ready [bus_bits cfg_out_data 32] \
+     rst_dsp_n clk_dsp clk_fec rst_fec_n \
+     fb_valid fb_ready [bus_bits fb_data 42]]
+pin_region bottom [expr {$centre - $band}] [expr {$centre + $band}] \
+  [concat scan_en test_mode [bus_bits scan_in 36] [bus_bits scan_out 36]]
+
+place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 0 -min_distance 2 -min_distance_in_tracks

@@ -61,7 +61,16 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=idle",
+      "+test=reset_dsp",
+      "+test=reset_fec",
+      "+test=reset_both",
+      "+test=cfg",
+      "+test=freeze",
+      "+test=table",
+      "+test=corner",
+      "+test=guard"
     ]
   },
   "spec": "doc/specification.rst",

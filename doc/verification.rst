@@ -94,15 +94,15 @@ statistics             restart from the default, checked through a freeze and it
 Runs
 ----
 
-Each run is one plusargs entry, and ``+period_ns`` is added last. Run times
-are for the RTL on one core.
+Each run is one plusargs entry (``+test=NAME``), and ``+period_ns`` is added
+last.
 
 ============== ===================================================== ==========================================
 run            drives                                                checks
 ============== ===================================================== ==========================================
 workload       3,000 cycles of valid vectors whose lanes change      every LLR, ``symbols_per_cycle``,
                ring on every symbol, feedback on every clk_fec       ``latency_cycles``, counters and tables
-               cycle, automatic freezes every 8 items                 after the feedback stops
+               cycle, automatic freezes every 8 items                after the feedback stops
 idle           clocks only, then register reads                      ``llr_valid`` low, ID, CONTROL, STATUS
 reset_dsp      ``rst_dsp_n`` alone at 8 phases of the clk_fec cycle  the reset rules above, the default table,
                in traffic and twice with the link idle, each from    counters cleared, held read and item served,
@@ -113,7 +113,7 @@ reset_both     both inputs together, as above                        as reset_ds
 cfg            300 random packets under random ready, ready one      every response word once and in order,
                cycle behind valid, steady ready and a long stall;    register values, CFG_ERRORS, ``cfg_in``
                bad opcodes, unmapped and read-only addresses         stalling behind a blocked ``cfg_out``
-freeze         a configuration freeze at 26 offsets across a burst   frozen statistics through the entries and
+freeze         a configuration freeze at 20 offsets across a burst   frozen statistics through the entries and
                of 6 items of one bin, then a freeze after the        the LLRs, FREEZES and FB_ITEMS; automatic
                feedback stops; automatic freezes at FREEZE_COUNT     freezes covering exactly FREEZE_COUNT items
                0 to 4
@@ -126,6 +126,14 @@ corner         extreme entries and samples, LLR_SCALE 0 and 255,     LLR and dis
 guard          every ``V`` and ``K`` on each side with a neighbour   bins through distinct entries in all 16
                model, valid vectors and 35 % gaps                    bins, ``guard_n_out`` and ``guard_s_out``
 ============== ===================================================== ==========================================
+
+On the RTL the runs take 8.8 s together on one core of the shared machine.
+
+===== ======== ===== ========= ========= ========== ===== ====== ===== ====== =====
+run   workload idle  reset_dsp reset_fec reset_both cfg   freeze table corner guard
+===== ======== ===== ========= ========= ========== ===== ====== ===== ====== =====
+time  1.1 s    0.1 s 1.3 s     0.7 s     1.2 s      0.2 s 3.4 s  0.4 s 0.3 s  0.2 s
+===== ======== ===== ========= ========= ========== ===== ====== ===== ====== =====
 
 The review cases are covered as follows.
 

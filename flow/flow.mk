@@ -45,3 +45,10 @@ tile-reports:
 
 tile-clean:
 	rm -rf $(TILE_WORK)
+
+# FLOORPLAN RULES
+TILE_RULES_ODB ?= $(TILE_RESULTS)/3_3_place_gp.odb
+
+tile-rules:
+	TILE_ODB=$(TILE_RULES_ODB) TILE_CONFIG=flow/tile/config.mk \
+	  openroad -no_splash -exit -threads 4 scripts/check_tile_floorplan.tcl

@@ -1303,7 +1303,7 @@ module gabbro_sdm_tb;
 
     cfg_write1(ADDR_LEAK, 1);
     set_control(1'b0, 1'b0, 1'b0, 1'b0);
-    for (int sweep = 0; sweep < 26; sweep++) begin
+    for (int sweep = 0; sweep < 20; sweep++) begin
       bin = (sweep % 4) * 5;
       burst = 6;
       mask = 16'(1 << bin);

@@ -13,15 +13,10 @@ Tile outline
 
 We size the core from the area of the first synthesized netlist. The netlist
 grows on its way to routing: every flop becomes a scan flop, and taps, port
-buffers, repair buffers, the clock tree and hold buffers are added. We allow 18%
-for that growth and aim at 52% final utilization (all cells, taps and clock
-tree included, over the core):
-
-- synthesized area 7,188 um2 (59,051 cells, of which 5,789 flops)
-- scan flops, 5,789 times 0.073 um2: 422 um2, 5.9%
-- taps and end caps: about 60 um2, 0.8%
-- port and repair buffers, clock tree and hold buffers: 11.3%
-- core area 7,188 x 1.18 / 0.52 = 16,311 um2
+buffers, repair buffers, the clock tree and hold buffers are added. We allowed
+16% for that growth and aim at 52% final utilization (all cells, taps and clock
+tree included, over the core). The first netlist had 7,101 um2, so the core
+has 7,101 x 1.16 / 0.52 = 15,840 um2.
 
 The tile is taller than wide, with a height (away from the spine) of 1.25 times
 its width. On the 0.054 um site and the 0.27 um row that gives:
@@ -29,11 +24,22 @@ its width. On the 0.054 um site and the 0.27 um row that gives:
 =============== ======================= ===================
 item            size                    grid
 =============== ======================= ===================
-core            114.21 x 142.83 um      2,115 sites, 529 rows
-core area       16,313 um2
+core            112.59 x 140.67 um      2,085 sites, 521 rows
+core area       15,838 um2
 core margin     1.08 um on every side   20 sites, 4 rows
-die             116.37 x 144.99 um
+die             114.75 x 142.83 um
 =============== ======================= ===================
+
+The netlist that we now use (ABC's area script, see below) has 7,188 um2 in
+59,051 cells, of which 5,789 are flops. It leaves 14.6% of growth before the
+tile passes 52%. At placement 7.7% of it is taken:
+
+- scan flops, 5,789 times 0.073 um2: 422 um2, 5.9%
+- taps and end caps: 61 um2, 0.8%
+- port buffers and slew repair: 69 um2, 1.0%
+
+The clock tree, hold buffers and the repair after the tree have the remaining
+6.9%.
 
 The die is a whole number of sites and rows, so a placed tile, mirrored or not,
 stays on the top's grid.
@@ -42,26 +48,29 @@ Pins
 ----
 
 All 241 pins are on M5 at the north edge, on M5 tracks (0.048 um). The clock
-pin is at the middle of the edge, 58.188 um from the west corner, and the
+pin is at the middle of the edge, 57.372 um from the west corner, and the
 root clock gate ``u_root_gate`` is fixed in the top row right under it, so that
 the clock enters the tile at one point. The other pins are grouped by bus and
-run outwards from the clock pin in the order of the data flow, bit 0 of each bus
-towards the west. The east half holds the longer list, and it sets the pitch:
-five tracks (0.240 um), with two empty slots between groups.
+run outwards from the clock pin, bit 0 of each bus towards the west. The west
+half holds the longer list, and it sets the pitch: five tracks (0.240 um), with
+two empty slots between groups.
 
 ===== ========================================================= ======
 side  groups, from the edge inwards to the clock pin             pins
 ===== ========================================================= ======
-west  ``scan_in``, ``rst_n scan_en test_mode``,                  44
-      ``sample_valid sample_bin``, ``sample_data``
-east  ``scan_out``, ``table_entry``,                             196
-      ``table_valid table_all table_bin``, ``llr_scale``,
-      ``llr_valid llr_data``
+west  ``scan_in``, ``table_entry``,                              191
+      ``table_valid table_all table_bin``,
+      ``rst_n scan_en test_mode``, ``sample_valid sample_bin``,
+      ``sample_data``
+east  ``scan_out``, ``llr_scale``, ``llr_valid llr_data``        49
 ===== ========================================================= ======
 
-The samples come in on one side of the clock and the LLRs leave on the other,
-beside it. The table entry, which only loads the table registers, takes the
-far east end.
+The order follows the placement. The pipeline runs as a loop: the table and the
+metric stages lie in the west half, the distances along the south, and the
+minimum search and the LLR stage come back up the east half. With the table
+entry on the east end, as first planned, the table was still placed in the
+west, and its 141 wires crossed the edge. Moving the entry pins west shortened
+the placed wire length by 5.8%.
 
 Power grid
 ----------
@@ -107,7 +116,7 @@ Flow settings
   netlist met the clock at the floorplan without repair; the speed script's
   missed by 61 ps.
 - ``DFFHQx4`` is not used, because it has no scan twin. After the floorplan
-  every ``DFFHQN`` is replaced by the ``SDFH`` of the same drive and flavour.
+  every ``DFFHQN`` is replaced by the ``SDFH`` of the same drive and flavor.
   Until the chains are stitched each scan flop takes its own output on SI.
 - The flow times the slow and the fast corner together. Setup is repaired at
   placement with ideal clocks, and again after the clock tree, once the SDC has
@@ -115,3 +124,142 @@ Flow settings
   real clock arrival. Hold is repaired with a 10 ps margin, because flat timing
   at the top reads a tile's hold a few ps worse than the tile alone.
 - The share of SLVT cells is checked after placement against its limit of 32%.
+
+Top level
+---------
+
+The top, ``gabbro_sdm``, places its eight hardened tiles in two rows of four,
+with a horizontal spine between the rows. The spine holds every cell of the
+top and the six register files of the estimator. Each tile has all its signal
+pins on one edge, so the south row stands R0 and the north row MX, and both
+pin edges face the spine. The spine registers of a lane are then placed right
+at the pins of their own tile.
+
+Lanes 0 to 3 run west to east in the north row and lanes 4 to 7 in the south
+row.
+
+Die size
+~~~~~~~~
+
+The die follows from the tile (114.75 x 142.83 um), the channel between tiles
+and the spine height. We use these margins:
+
+- 2.16 um from the die edge to a tile, which is the 1.08 um core margin and
+  four rows.
+- 8.1 um channels between tiles (150 sites). The middle channel carries the
+  clock, reset, configuration and feedback wires down from the north edge and
+  the scan wires up from the south edge, some 190 wires against 168 M5 tracks
+  and 225 M3 tracks in each half.
+- A halo of 4.05 um beside the tiles, half a channel, so that the channels
+  hold no rows, and 2 um above and below them.
+
+The width is then fixed by the tiles:
+
+.. math::
+
+   W = 2 \cdot 2.16 + 4 \cdot 114.75 + 3 \cdot 8.1 = 487.62\ \mathrm{um}
+
+The height is ``H = 2 * 2.16 + 2 * 142.83 + S`` for a spine of height ``S``.
+A spine of 87 um, which is what the routing at the tiles' pin edges needs,
+gives H = 377 um and an aspect ratio of 1.29. For an aspect ratio of at most
+1.25 the spine must be at least 100.1 um high, and we take 386 rows:
+
+.. math::
+
+   S = 104.22\ \mathrm{um}, \quad H = 394.20\ \mathrm{um}, \quad W / H = 1.237
+
+The spine has 50,800 um2, of which the synthesized logic takes about 6,550 um2
+(13 %) before the scan flops and the repair buffers. The extra height is
+therefore left to the router.
+
+============ ========================== ==========================
+item         lower left (um)            orientation
+============ ========================== ==========================
+die          0, 0 to 487.62, 394.20
+core         1.08, 1.08 to 486.54, 393.12
+tile column  x = 2.16, 125.04, 247.87, 370.75 (on M5 tracks)
+south tiles  y = 2.16                   R0
+north tiles  y = 249.21                 MX
+spine        y = 144.99 to 249.21
+============ ========================== ==========================
+
+The register files stand in one row at the middle of the spine, centred on the
+middle channel where the feedback pins come in. All their pins are on the
+west edge, on M4, and each has 16.2 um free on that side for the hold buffers
+of its inputs. They stand at a pitch of 22.28 um, with their lower edge at
+y = 188.74 um.
+
+Placement blockages cover both tile rows from edge to edge, including the
+channels. The register files have a 2 um halo all round.
+
+Pins
+~~~~
+
+Pins are placed by the floorplan script, each bus in bit order, on M4 on the
+west and east edges and on M5 on the north and south edges.
+
+=============================================== ====== ===============================
+pins                                            edge   range (um)
+=============================================== ====== ===============================
+``sample_valid``, ``sample_data``               west   y = 148.99 to 245.21 (spine)
+``llr_valid``, ``llr_data``                     east   y = 148.99 to 245.21 (spine)
+``guard_n_in``, ``guard_n_out``                 north  x = 4.16 to 114.91 (west column)
+``guard_s_in``, ``guard_s_out``                 south  x = 4.16 to 114.91 (west column)
+clocks, resets, ``cfg_*``, ``fb_*``             north  x = 237.31 to 250.31 (middle)
+``scan_en``, ``test_mode``, ``scan_in``,        south  x = 237.31 to 250.31 (middle)
+``scan_out``
+=============================================== ====== ===============================
+
+The guard wires cross the west tiles on M7, which the tiles leave free. The
+13 um bands at the middle are wider than the 8.1 um channel, so a few wires
+jog sideways in the margin above or below the tiles.
+
+Power grid
+~~~~~~~~~~
+
+============ ======= ======== ========= ======================================
+layer        width   pitch    direction purpose
+============ ======= ======== ========= ======================================
+M1, M2       0.018   0.54     rows      cell rails in the spine
+M5           0.12    5.4      vertical  spine straps
+M6           0.288   5.4      horizontal spine straps
+M7           0.544   10.8     vertical  joins the tiles' M6 supply pins
+M8           2.0     10.0     horizontal
+M9           2.0     10.0     vertical  bump landing
+============ ======= ======== ========= ======================================
+
+Pitches are for one net, and VDD and VSS alternate. Bumps alternate VDD and
+VSS on a 50 um pitch over the whole die, and at a 10 um pitch each bump lands
+on at least one strap of its own net. The register files' supply pins are M4
+bars across their width, reached by M5 straps of their own at a 1.2 um pitch.
+
+The default V6 and V8 arrays break the cut spacing rules, so the M6 to M7
+connections use a cut pitch of 0.078 um and the M8 to M9 connections one of
+0.114 um. M8 and M9 have no resistance in the platform, so the final report
+sets them to 8.4e-3 and 8.9e-3 before the drop analysis.
+
+Signals use M1 to M7. M8 and M9 carry power only.
+
+Flow settings
+~~~~~~~~~~~~~
+
+- Synthesis makes the same choices as for the tile. The tile's RTL is left
+  out of the top's sources, and its Liberty view defines it as a black box.
+- The spine registers of the eight lanes are equal for the table bus, the
+  scale, the valid and the tile reset, and synthesis would merge them into one
+  flop for the whole die. They carry ``keep`` from the start of synthesis, and
+  eight copies of each remain.
+- The tile is read through an abstract and one Liberty view for each corner,
+  each written in a session of its own and from the tile's SDC without its
+  driving cell. Until the tile has its own clock tree, the views are written
+  after a tree that is built for them alone, with the tile's settings, so that
+  the top sees a real clock latency (about 250 to 320 ps at the slow corner)
+  rather than the unbuffered clock net.
+- The register files have only a typical view. It is read at both corners,
+  at the fast one as a renamed copy, because a second library of the same
+  name is skipped.
+- Every ``DFFHQN`` of the top becomes an ``SDFH`` on the synthesized database,
+  before the floorplan reads any constraints. The swap makes each flop anew,
+  and the SDC's crossing exceptions would otherwise lose the synchronizer and
+  FIFO flops that they name.
+- The floorplan script fixes every macro, so the macro placer is not run.

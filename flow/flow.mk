@@ -13,7 +13,7 @@ TILE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=flow/tile/config.mk WORK_HOME=$(TILE_WORK) \
   DONT_USE_CELLS='$(TILE_DONT_USE)'
 
-.PHONY: tile-synth tile-floorplan tile-place tile-ci tile-reports tile-clean
+.PHONY: tile-synth tile-floorplan tile-place tile-ci tile-reports tile-picture tile-clean
 
 tile-synth:
 	$(TILE_ORFS) clean_synth
@@ -42,6 +42,9 @@ tile-ci:
 
 tile-reports:
 	$(TILE_ORFS) run RUN_SCRIPT=scripts/tile_report.tcl RUN_LOG_NAME_STEM=tile_report
+
+tile-picture:
+	python3 scripts/layout_picture.py $(TILE_RESULTS)/3_place.def $(TILE_WORK)/sdm_tile_place.png
 
 tile-clean:
 	rm -rf $(TILE_WORK)

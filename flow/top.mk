@@ -30,17 +30,32 @@ endif
 
 .PHONY: top-tile-views top-synth top-floorplan top-place top-reports top-picture top-clean
 
-top-tile-views:
+top-tile-views: $(TOP_VIEWS)/fakeregfile_32x46_fast.lib
 	$(TILE_VIEW_ORFS) run TILE_VIEW_CORNER=slow $(TILE_VIEW_SLOW) RUN_LOG_NAME_STEM=tile_views_slow
 	$(TILE_VIEW_ORFS) run TILE_VIEW_CORNER=fast $(TILE_VIEW_FAST) RUN_LOG_NAME_STEM=tile_views_fast
+
+# The register file has one typical view for both corners. Read twice under one library name, it
+# would be skipped at the fast corner (STA-1140), so the fast corner reads a renamed copy.
+$(TOP_VIEWS)/fakeregfile_32x46_fast.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_32x46.lib
+	mkdir -p $(@D)
+	sed '1s/^library(fakeregfile_32x46)/library(fakeregfile_32x46_fast)/' $< > $@
 
 top-synth:
 	$(TOP_ORFS) clean_synth
 	$(TOP_ORFS) synth
 	$(TOP_ORFS) synth-report
 
+# Scan flops go in ahead of the floorplan (flow/top/scan_flops.tcl), and a second pass finds none.
+# The floorplan script fixes every macro, but the macro placer still runs and stops (MPL-0065),
+# so its step is a copy.
+TOP_FLOORPLAN = \
+  $(TOP_ORFS) run RUN_SCRIPT=flow/top/scan_flops.tcl RUN_LOG_NAME_STEM=1_3_scan_flops && \
+  $(TOP_ORFS) do-2_1_floorplan && \
+  cp $(TOP_RESULTS)/2_1_floorplan.odb $(TOP_RESULTS)/2_2_floorplan_macro.odb && \
+  $(TOP_ORFS) do-2_3_floorplan_tapcell do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
+
 top-floorplan: | $(TOP_RESULTS)/1_synth.odb
-	$(TOP_ORFS) do-floorplan
+	$(TOP_FLOORPLAN)
 
 top-place: | $(TOP_RESULTS)/2_floorplan.odb
 	$(TOP_ORFS) do-place
@@ -49,13 +64,18 @@ $(TOP_RESULTS)/1_synth.odb:
 	$(TOP_ORFS) synth
 
 $(TOP_RESULTS)/2_floorplan.odb: | $(TOP_RESULTS)/1_synth.odb
-	$(TOP_ORFS) do-floorplan
+	$(TOP_FLOORPLAN)
+
+REPORT_STAGE ?= 3_place
 
 top-reports:
-	$(TOP_ORFS) run RUN_SCRIPT=flow/top/report.tcl RUN_LOG_NAME_STEM=top_report
+	$(TOP_ORFS) run RUN_SCRIPT=flow/top/report.tcl RUN_LOG_NAME_STEM=top_report_$(REPORT_STAGE) \
+	  REPORT_STAGE=$(REPORT_STAGE)
 
+# The report writes the DEF that the picture is drawn from.
 top-picture:
-	$(TOP_ORFS) run RUN_SCRIPT=flow/top/picture.tcl RUN_LOG_NAME_STEM=top_picture
+	python3 flow/top/picture.py $(TOP_RESULTS)/$(REPORT_STAGE).def $(TOP_WORK)/$(REPORT_STAGE).png \
+	  --lef $(TOP_VIEWS)/sdm_tile.lef --lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_32x46.lef
 
 top-clean:
 	rm -rf $(TOP_RESULTS) $(TOP_WORK)/logs $(TOP_WORK)/reports $(TOP_WORK)/objects

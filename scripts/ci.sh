@@ -32,7 +32,7 @@ step tile-early signoff run signoff/sdm_tile.toml --early build/tile/results/asa
 step tile-floorplan-rules make tile-rules
 
 # TOP CONSTRAINTS ON ITS NETLIST
-step top-synth make top-synth
+step top-netlist make top-netlist
 step top-early signoff run signoff/gabbro_sdm.toml --early build/top/results/asap7/gabbro_sdm/base/1_2_yosys.v
 
 for name in "${failures[@]}"; do

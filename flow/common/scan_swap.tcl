@@ -1,6 +1,6 @@
 # SCAN FLOPS
 # OpenROAD's scan_replace crashes on this kit, so every DFFHQN becomes the SDFH of the same drive
-# and flavour here. Both have only QN, and QN follows D while SE is low.
+# and flavor here. Both have only QN, and QN follows D while SE is low.
 set db [ord::get_db]
 set block [ord::get_db_block]
 set scan_enable [[$block findBTerm scan_en] getNet]
@@ -9,10 +9,10 @@ set scan_enable [[$block findBTerm scan_en] getNet]
 set swapped 0
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
-  if {![regexp {^DFFHQN(x[0-9]+)_ASAP7_75t_([A-Z]+)$} $master_name -> drive flavour]} {
+  if {![regexp {^DFFHQN(x[0-9]+)_ASAP7_75t_([A-Z]+)$} $master_name -> drive flavor]} {
     continue
   }
-  set scan_master [$db findMaster "SDFH${drive}_ASAP7_75t_$flavour"]
+  set scan_master [$db findMaster "SDFH${drive}_ASAP7_75t_$flavor"]
   if {$scan_master eq "NULL"} {
     utl::error FLW 910 "No scan twin for $master_name"
   }

@@ -12,7 +12,7 @@ export SDC_FILE = flow/tile/sdm_tile.sdc
 export DESIGN_SDC_FILE = $(SDC_FILE)
 
 # LIBRARIES
-# The first flavour gives the flops and the clock buffers.
+# The first flavor gives the flops and the clock buffers.
 export ASAP7_USE_VT = LVT RVT SLVT
 export CORNER = WC
 export CORNERS = slow fast
@@ -28,8 +28,8 @@ export SYNTH_ARGS = -noabc
 export ABC_AREA = 1
 
 # FLOORPLAN
-export DIE_AREA = 0 0 116.37 144.99
-export CORE_AREA = 1.08 1.08 115.29 143.91
+export DIE_AREA = 0 0 114.75 142.83
+export CORE_AREA = 1.08 1.08 113.67 141.75
 export FOOTPRINT_TCL = flow/tile/floorplan.tcl
 export POST_FLOORPLAN_TCL = flow/common/scan_swap.tcl
 export PDN_TCL = flow/tile/pdn.tcl
@@ -46,4 +46,5 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/common/post_cts.tcl
 
 # REPAIR
+# Flat timing at the top reads hold inside a tile a few ps worse than the tile alone.
 export HOLD_SLACK_MARGIN = 10

@@ -5,7 +5,9 @@ set die_width [expr {[$die dx] / double($dbu)}]
 set die_top [expr {[$die yMax] / double($dbu)}]
 
 # PIN ORDER
-# West to east along the north edge, which faces the spine. Each bus runs from bit 0 upwards.
+# West to east along the north edge, which faces the spine. The table is placed west of the
+# clock pin and the LLR stage east of it, so the entries come in on the west and the LLRs leave
+# on the east. Each bus runs from bit 0 upwards.
 proc bus_bits {name width} {
   set bits {}
   for {set bit 0} {$bit < $width} {incr bit} {
@@ -16,14 +18,14 @@ proc bus_bits {name width} {
 
 set west_groups [list \
   [bus_bits scan_in 4] \
+  [bus_bits table_entry 141] \
+  [concat table_valid table_all [bus_bits table_bin 4]] \
   {rst_n scan_en test_mode} \
   [concat sample_valid [bus_bits sample_bin 4]] \
   [bus_bits sample_data 32]]
 set east_groups [list \
   [concat llr_valid [bus_bits llr_data 36]] \
   [bus_bits llr_scale 8] \
-  [concat table_valid table_all [bus_bits table_bin 4]] \
-  [bus_bits table_entry 141] \
   [bus_bits scan_out 4]]
 
 # PIN PITCH

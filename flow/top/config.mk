@@ -18,8 +18,17 @@ export DESIGN_SDC_FILE = $(SDC_FILE)
 TILE_VIEWS ?= build/top/tile_views
 REGFILE = $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_32x46.lef
 REGFILE_LIB = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_32x46.lib
+ifneq ($(wildcard $(TILE_VIEWS)/sdm_tile_slow.lib),)
 export ADDITIONAL_LEFS = $(TILE_VIEWS)/sdm_tile.lef $(REGFILE)
 export ADDITIONAL_LIBS = $(TILE_VIEWS)/sdm_tile_slow.lib $(REGFILE_LIB)
+else
+# Without the tile's views (CI stops the tile at global placement) the top is synthesized with
+# the tile as a black box taken from its RTL, which is enough for the early constraint checks.
+export VERILOG_FILES = $(DESIGN_FILES)
+export SYNTH_BLACKBOXES = sdm_tile
+export ADDITIONAL_LEFS = $(REGFILE)
+export ADDITIONAL_LIBS = $(REGFILE_LIB)
+endif
 export GDS_ALLOW_EMPTY = fake.*
 
 # LIBRARIES
@@ -28,8 +37,10 @@ export GDS_ALLOW_EMPTY = fake.*
 export ASAP7_USE_VT = LVT RVT SLVT
 export CORNER = WC
 export CORNERS = slow fast
-export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TILE_VIEWS)/sdm_tile_slow.lib $(REGFILE_LIB)
-export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TILE_VIEWS)/sdm_tile_fast.lib $(REGFILE_LIB)
+TILE_LIBS := $(wildcard $(TILE_VIEWS)/sdm_tile_slow.lib)
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TILE_LIBS) $(REGFILE_LIB)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TILE_LIBS:_slow.lib=_fast.lib) \
+  $(wildcard $(TILE_VIEWS)/fakeregfile_32x46_fast.lib)
 
 # SYNTHESIS
 # The same choices as the tile, for the inverter's and estimator's arithmetic.
@@ -41,10 +52,20 @@ export SYNTH_CANONICALIZE_TCL = flow/top/synth_keep.tcl
 export SYNTH_MEMORY_MAX_BITS = 8192
 
 # FLOORPLAN
-export DIE_AREA = 0 0 487.62 394.20
-export CORE_AREA = 1.08 1.08 486.54 393.12
+# The die follows the tile's abstract: four tiles across with three channels, two tile rows and
+# the spine between them, and an edge margin all round.
+export TILE_EDGE_MARGIN = 2.16
+export TILE_CHANNEL = 8.1
+export SPINE_HEIGHT = 104.22
+TILE_SIZE := $(shell awk '$$1 == "SIZE" {print $$2, $$4; exit}' $(TILE_VIEWS)/sdm_tile.lef 2>/dev/null || echo 0 0)
+DIE_SIZE := $(shell python3 -c 'w, h = $(word 1,$(TILE_SIZE)), $(word 2,$(TILE_SIZE)); \
+  print(round(2 * $(TILE_EDGE_MARGIN) + 4 * w + 3 * $(TILE_CHANNEL), 3), \
+        round(2 * $(TILE_EDGE_MARGIN) + 2 * h + $(SPINE_HEIGHT), 3))')
+export DIE_AREA = 0 0 $(DIE_SIZE)
+export CORE_AREA = 1.08 1.08 $(shell python3 -c 'print(round($(word 1,$(DIE_SIZE)) - 1.08, 3), round($(word 2,$(DIE_SIZE)) - 1.08, 3))')
 export FOOTPRINT_TCL = flow/top/floorplan.tcl
-export POST_FLOORPLAN_TCL = flow/common/scan_swap.tcl
+# The floorplan script sets each macro's halo, which the tap step takes over these.
+export MACRO_PLACE_HALO = 2 2
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 export PDN_TCL = flow/top/pdn.tcl

@@ -26,8 +26,8 @@ proc um {value} {
 # TILES
 # Instance names keep the netlist's escaped brackets. Two rows of four. The south row stands R0 and the north row MX, so that every tile's pin edge
 # faces the spine between them. Lanes 0 to 3 run west to east in the north row, 4 to 7 in the south.
-set edge_margin 2.16
-set channel 8.1
+set edge_margin $::env(TILE_EDGE_MARGIN)
+set channel $::env(TILE_CHANNEL)
 set tiles {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "sdm_tile"} {
@@ -92,13 +92,17 @@ foreach index [lsort -integer [dict keys $regfiles]] {
 }
 
 # HALOS AND BLOCKAGES
-# Every top cell goes into the spine. The tile rows are blocked whole, edges and channels too.
+# An instance's halo box holds the widths on each side, not coordinates, and the tap step cuts the
+# rows by it. The tiles take half a channel at each side, so that the channels keep no rows.
 set halo 2.0
-foreach inst [concat [dict values $tiles] [dict values $regfiles]] {
-  set box [$inst getBBox]
-  odb::dbBox_create $inst [expr {[$box xMin] - [um $halo]}] [expr {[$box yMin] - [um $halo]}] \
-    [expr {[$box xMax] + [um $halo]}] [expr {[$box yMax] + [um $halo]}]
+foreach inst [dict values $tiles] {
+  odb::dbBox_create $inst [um [expr {$channel / 2}]] [um $halo] [um [expr {$channel / 2}]] [um $halo]
 }
+foreach inst [dict values $regfiles] {
+  odb::dbBox_create $inst [um $halo] [um $halo] [um $halo] [um $halo]
+}
+
+# Every top cell goes into the spine. The tile rows are blocked whole, edges and channels too.
 odb::dbBlockage_create $block [$core xMin] [$core yMin] [$core xMax] \
   [um [expr {$spine_bottom + $halo}]]
 odb::dbBlockage_create $block [$core xMin] [um [expr {$spine_top - $halo}]] [$core xMax] \

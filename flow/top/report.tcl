@@ -24,6 +24,9 @@ report_checks -scenes fast -path_delay min -group_path_count 10 -endpoint_path_c
 set summary [open $report_dir/${stage}_worst_paths.txt w]
 puts $summary "  slack arrival  startpoint -> endpoint (ps, slow corner)"
 set groups [dict create]
+set data_worst 0
+set data_total 0
+set data_count 0
 foreach path_end [find_timing_paths -scenes slow -path_delay max -group_path_count 100000 \
     -endpoint_path_count 1 -slack_max 0 -sort_by_slack] {
   set path [$path_end path]
@@ -32,6 +35,13 @@ foreach path_end [find_timing_paths -scenes slow -path_delay max -group_path_cou
   set line [format "%7.1f %7.1f  %s -> %s" [sta::time_sta_ui [$path_end slack]] \
     [sta::time_sta_ui [$path arrival]] $start $end]
   puts $summary $line
+  # scan_en and test_mode are held in function, so their paths are counted apart.
+  if {$start ni {scan_en test_mode}} {
+    set slack [sta::time_sta_ui [$path_end slack]]
+    set data_worst [expr {min($data_worst, $slack)}]
+    set data_total [expr {$data_total + $slack}]
+    incr data_count
+  }
   regsub {\[[0-9]+\].*$} $end {} group
   if {![dict exists $groups $group]} {
     dict set groups $group [list 0 $line]
@@ -40,13 +50,16 @@ foreach path_end [find_timing_paths -scenes slow -path_delay max -group_path_cou
     [expr {[lindex [dict get $groups $group] 0] + 1}]]
 }
 close $summary
+puts [format "slow, paths from other than scan_en and test_mode: WNS %.1f ps, TNS %.1f ps, %d endpoints" \
+  $data_worst $data_total $data_count]
 puts "Failing endpoints by register group:"
 dict for {group entry} $groups {
   puts [format "%7d %s" {*}$entry]
 }
 
 # SPINE COPIES
-foreach name {tile_rst_n spine_valid spine_table_valid spine_table_all spine_scale\[0\] spine_table_entry\[0\]} {
+foreach name {tile_rst_n spine_valid spine_sample spine_bin spine_scale spine_table_valid spine_table_all
+    spine_table_bin spine_table_entry spine_llr} {
   set lanes {}
   foreach inst [$block getInsts] {
     set inst_name [string map {\\ {}} [$inst getName]]
@@ -73,8 +86,9 @@ foreach inst $macros {
     puts "Macro [$inst getName] lies outside the die"
   }
   foreach other $macros {
-    if {$other ne $inst && [$box overlaps [$other getBBox]] &&
-        [$box xMax] != [[$other getBBox] xMin] && [$box xMin] != [[$other getBBox] xMax]} {
+    set other_box [$other getBBox]
+    if {$other ne $inst && [$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] &&
+        [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
       puts "Macro [$inst getName] overlaps [$other getName]"
     }
   }
@@ -88,7 +102,10 @@ foreach inst $macros {
     [$inst getOrient] [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
 }
 foreach net {VDD VSS} {
-  check_power_grid -net $net
+  if {[catch {check_power_grid -net $net -dont_require_terminals \
+        -error_file $report_dir/${stage}_grid_$net.rpt} message]} {
+    puts "Grid check on $net failed: $message"
+  }
 }
 
 # PLACEMENT
@@ -106,3 +123,6 @@ foreach inst [$block getInsts] {
 }
 puts [format "Top cells %d (taps and macros aside), %.0f um2" $cells \
   [expr {$cell_area / double($dbu) / $dbu}]]
+
+# LAYOUT FOR THE PICTURE
+write_def $::env(RESULTS_DIR)/$stage.def

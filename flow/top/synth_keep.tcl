@@ -6,3 +6,11 @@ select -set spine_registers gabbro_sdm/w:*spine_* gabbro_sdm/w:*tile_rst_n %u %c
 select -assert-min 80 @spine_registers
 setattr -set keep 1 @spine_registers
 select -clear
+
+# TILE AS A BLACK BOX
+# Read from its RTL (when the tile's views are not built yet), the tile instances carry the RTL's
+# parameters, which a netlist reader takes for a parameterized module. The tile is instantiated
+# without overrides, so they are dropped.
+if {[info exists ::env(SYNTH_BLACKBOXES)] && "sdm_tile" in $::env(SYNTH_BLACKBOXES)} {
+  setparam -unset N_BINS -unset BIN_BITS -unset LAST gabbro_sdm/t:sdm_tile
+}

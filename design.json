@@ -76,7 +76,8 @@
   "spec": "doc/specification.rst",
   "model": "model/sdm_model_pkg.sv",
   "macros": [
-    "fakeregfile_32x46"
+    "fakeregfile_32x46",
+    "sdm_tile"
   ],
   "platform": "asap7",
   "flow": {

@@ -102,6 +102,12 @@ ports            input     output    clock
 every tile port  400 ps    400 ps    clk_dsp, from the mean arrival
 ================ ========= ========= =====================================
 
+Note that ``sample_valid`` and ``table_valid`` also reach the enable of the root
+clock gate. The gate is clocked ahead of the tree, so that path loses the tree's
+insertion delay (about 330 ps at the slow corner) from its share, and keeps
+about 110 ps for the port buffer and the OR of the enable terms. After the tree
+it met with 15 ps to spare.
+
 The hold budgets (``-min``) are 0 ps. ``scan_en`` and ``test_mode`` keep the
 same budget and stay free in the functional constraints, so the flow repairs
 hold on the shift paths too. The shift-mode constraints set both high and run
@@ -112,9 +118,10 @@ Flow settings
 
 - Synthesis maps at the slow corner with LVT, RVT and SLVT cells, LVT first,
   so flops and clock buffers are LVT. The stock adder map and the early ABC
-  pass are left out, and ABC's area script is used, which maps for delay. Its
-  netlist met the clock at the floorplan without repair; the speed script's
-  missed by 61 ps.
+  pass are left out, and ABC's area script is used, which maps for delay. On
+  the same RTL its netlist met the clock at the floorplan (before wires)
+  without repair, where the speed script's missed by 98 ps at 1,340 endpoints,
+  for 0.9% more area.
 - ``DFFHQx4`` is not used, because it has no scan twin. After the floorplan
   every ``DFFHQN`` is replaced by the ``SDFH`` of the same drive and flavor.
   Until the chains are stitched each scan flop takes its own output on SI.
@@ -146,38 +153,40 @@ and the spine height. We use these margins:
 
 - 2.16 um from the die edge to a tile, which is the 1.08 um core margin and
   four rows.
-- 8.1 um channels between tiles (150 sites). The middle channel carries the
-  clock, reset, configuration and feedback wires down from the north edge and
-  the scan wires up from the south edge, some 190 wires against 168 M5 tracks
-  and 225 M3 tracks in each half.
-- A halo of 4.05 um beside the tiles, half a channel, so that the channels
+- 8.37 um channels between tiles (155 sites). The column pitch is then
+  123.12 um, a multiple of both the 0.054 um site and the 0.048 um M5 pitch,
+  so that every tile stands on the site grid and its pins on M5 tracks. The
+  middle channel carries 116 clock, reset, configuration and feedback wires
+  down between the north tiles and 74 scan wires up between the south tiles.
+  Each half has 174 M5 and 232 M3 tracks.
+- A halo of 4.185 um beside the tiles, half a channel, so that the channels
   hold no rows, and 2 um above and below them.
 
 The width is then fixed by the tiles:
 
 .. math::
 
-   W = 2 \cdot 2.16 + 4 \cdot 114.75 + 3 \cdot 8.1 = 487.62\ \mathrm{um}
+   W = 2 \cdot 2.16 + 4 \cdot 114.75 + 3 \cdot 8.37 = 488.43\ \mathrm{um}
 
 The height is ``H = 2 * 2.16 + 2 * 142.83 + S`` for a spine of height ``S``.
-A spine of 87 um, which is what the routing at the tiles' pin edges needs,
-gives H = 377 um and an aspect ratio of 1.29. For an aspect ratio of at most
-1.25 the spine must be at least 100.1 um high, and we take 386 rows:
+A spine of 87 um would give H = 377 um and an aspect ratio of 1.30. For an
+aspect ratio of at most 1.25 the spine must be at least 100.8 um high, and we
+take 386 rows:
 
 .. math::
 
-   S = 104.22\ \mathrm{um}, \quad H = 394.20\ \mathrm{um}, \quad W / H = 1.237
+   S = 104.22\ \mathrm{um}, \quad H = 394.20\ \mathrm{um}, \quad W / H = 1.239
 
-The spine has 50,800 um2, of which the synthesized logic takes about 6,550 um2
-(13 %) before the scan flops and the repair buffers. The extra height is
-therefore left to the router.
+The spine has 50,900 um2. The synthesized logic takes about 6,550 um2 of it
+(13 %), and the placed logic with scan flops and buffers 7,800 um2 (15 %), so
+the extra height goes to the router.
 
 ============ ========================== ==========================
 item         lower left (um)            orientation
 ============ ========================== ==========================
-die          0, 0 to 487.62, 394.20
-core         1.08, 1.08 to 486.54, 393.12
-tile column  x = 2.16, 125.04, 247.87, 370.75 (on M5 tracks)
+die          0, 0 to 488.43, 394.20
+core         1.08, 1.08 to 487.35, 393.12
+tile column  x = 2.16, 125.28, 248.40, 371.52
 south tiles  y = 2.16                   R0
 north tiles  y = 249.21                 MX
 spine        y = 144.99 to 249.21
@@ -186,8 +195,9 @@ spine        y = 144.99 to 249.21
 The register files stand in one row at the middle of the spine, centred on the
 middle channel where the feedback pins come in. All their pins are on the
 west edge, on M4, and each has 16.2 um free on that side for the hold buffers
-of its inputs. They stand at a pitch of 22.28 um, with their lower edge at
-y = 188.74 um.
+of its inputs. They stand at a pitch of 22.28 um, from x = 193.59 um, with
+their lower edge at y = 187.92 um. That is on a row and on an M4 track, which
+meet every 2.16 um.
 
 Placement blockages cover both tile rows from edge to edge, including the
 channels. The register files have a 2 um halo all round.
@@ -205,13 +215,13 @@ pins                                            edge   range (um)
 ``llr_valid``, ``llr_data``                     east   y = 148.99 to 245.21 (spine)
 ``guard_n_in``, ``guard_n_out``                 north  x = 4.16 to 114.91 (west column)
 ``guard_s_in``, ``guard_s_out``                 south  x = 4.16 to 114.91 (west column)
-clocks, resets, ``cfg_*``, ``fb_*``             north  x = 237.31 to 250.31 (middle)
-``scan_en``, ``test_mode``, ``scan_in``,        south  x = 237.31 to 250.31 (middle)
+clocks, resets, ``cfg_*``, ``fb_*``             north  x = 237.72 to 250.72 (middle)
+``scan_en``, ``test_mode``, ``scan_in``,        south  x = 237.72 to 250.72 (middle)
 ``scan_out``
 =============================================== ====== ===============================
 
 The guard wires cross the west tiles on M7, which the tiles leave free. The
-13 um bands at the middle are wider than the 8.1 um channel, so a few wires
+13 um bands at the middle are wider than the 8.37 um channel, so a few wires
 jog sideways in the margin above or below the tiles.
 
 Power grid

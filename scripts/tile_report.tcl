@@ -1,6 +1,8 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 set stage [expr {[info exists ::env(REPORT_STAGE)] ? $::env(REPORT_STAGE) : "3_place"}]
 load_design $stage.odb $stage.sdc
+# Clock wires as the flow estimates them from the tree on
+set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 set report_dir $::env(REPORTS_DIR)
 

@@ -21,8 +21,8 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
 
 # SYNTHESIS
 # The stock adder map (FAx1, HAxp5) gives slow ripple arithmetic, so adders stay with Yosys and
-# the early ABC pass is skipped. ABC's area script maps for delay: its netlist met 909 ps at the
-# floorplan without repair, where the speed script's missed by 61 ps, for 1.2% more area.
+# the early ABC pass is skipped. ABC's area script, which maps for delay, gave a netlist that met
+# 909 ps at the floorplan without repair, where the speed script's missed by 98 ps, for 0.9% more area.
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 export ABC_AREA = 1

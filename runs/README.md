@@ -1,0 +1,15 @@
+Runs
+====
+
+Each row is one flow run at the slow corner (SS, 0.63 V, 100 C) with ideal
+clocks, scan flops in, 5% OCV and 27 ps setup uncertainty. Slack is in ps and
+area in um2 of cells. A record (.rst) beside this table gives cause and fix
+for each run that decided something.
+
+| run | level | stage reached | WNS | TNS | hold | overflow | DRC | cell area | record |
+|---|---|---|---|---|---|---|---|---|---|
+| tile-01 | sdm_tile | detailed placement | -209 | -199,031 | not timed | not routed | not run | 8,356 | tile-01-first-placement.rst |
+| tile-02 | sdm_tile | detailed placement (trial tree: +0.4) | -2.2 | -2.2 | +9.9 after the trial tree, FF | not routed | not run | 7,745 | tile-02-setup-at-placement.rst |
+| top-01 | gabbro_sdm | detailed placement | -533 | -1,370,562 | not timed | not routed | not run | see record | top-01-first-placement.rst |
+
+Hold is not timed before the clock tree, and no run has been routed yet.

@@ -165,3 +165,21 @@ figure                meaning
 ``symbols_per_cycle`` LLR vectors out per cycle over the 3,000-cycle window, times 8 (must be 8)
 ``latency_cycles``    edges from the capture of the first vector of the window to its LLRs (19)
 ===================== =====================================================================
+
+Mutants
+-------
+
+Sign-off draws 30 mutants over all modules and 20 more in control logic and
+runs every bench run against each. In the run of the design at the time the
+bench landed, the bars were met and three mutants survived:
+
+- ``sdm_config``: the reset value of the LOAD_DEFAULTS request inverted. A
+  clk_dsp reset already loads the default table, so a request held through
+  the reset gives the same tables and the same LLRs.
+- ``sdm_broadcast``: the reset term of the broadcast register's clock-gate
+  enable inverted.
+- ``sdm_tile``: the root clock gate's enable stuck at 1.
+
+The last two change only when a clock runs, not what any register holds, so
+no port shows them. They stay listed as survivors, since no test at the ports
+can catch them, and the idle power figure is what measures the gates.

@@ -175,11 +175,13 @@ bench landed, the bars were met and three mutants survived:
 
 - ``sdm_config``: the reset value of the LOAD_DEFAULTS request inverted. A
   clk_dsp reset already loads the default table, so a request held through
-  the reset gives the same tables and the same LLRs.
+  the reset should give the same tables. If it gives a second default load
+  instead, a direct table write made right after the first load would be
+  overwritten. That test is not written yet, so this survivor is open.
 - ``sdm_broadcast``: the reset term of the broadcast register's clock-gate
   enable inverted.
 - ``sdm_tile``: the root clock gate's enable stuck at 1.
 
-The last two change only when a clock runs, not what any register holds, so
+The other two change only when a clock runs, not what any register holds, so
 no port shows them. They stay listed as survivors, since no test at the ports
 can catch them, and the idle power figure is what measures the gates.

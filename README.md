@@ -11,29 +11,38 @@ that the FEC returns on a feedback port (clk_fec, 825 MHz), accumulated in six
 built in ASAP7 in two levels: the top `gabbro_sdm` and eight copies of the
 hardened tile `sdm_tile`.
 
-![placed tile](runs/tile_placed.png)
+![placed top: eight tiles in two rows, the spine between them with the six register files](runs/top_placed.png)
 
 ## Status
 
-Not signed off. The RTL, the testbench and the tile flow through placement are
-in place; routing, the top-level layout and the full sign-off runs are still to
-come. The figures below come from the runs named in the table, on commit
-`HEAD` of this README's last change unless the run record says otherwise.
+Not signed off, and not yet routed. The RTL, the reference model, the
+testbench and both levels' constraints are in place; the tile is placed and
+meets its placed-timing target, and the top is placed but misses timing by
+533 ps. Clock trees of record, routing, GDS, scan chains and the whole
+sign-off runs are still to come. Each figure below names the run that made it
+(runs/README.md has the run table and records).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| throughput | 8 symbols a cycle | 8 | bench `+test=workload` (signoff bench, RTL) |
-| sample to LLR latency | at most 20 cycles | 19 | bench `+test=workload` (signoff bench, RTL) |
+| throughput | 8 symbols a cycle | 8 | bench `+test=workload`, signoff bench on RTL |
+| sample to LLR latency | at most 20 cycles | 19 | bench `+test=workload`, signoff bench on RTL |
 | bench runs on RTL | all pass | 10 of 10 | signoff `--only design,bench` |
-| mutants | 26 of 30, 14 of 20 | pass (3 survivors) | signoff `--only mutants` |
-| tile setup at SS, placed | WNS at least -45 ps | see runs/README.md | tile flow, detailed placement |
+| mutants | 26 of 30, 14 of 20 | met, 3 survivors | signoff `--only mutants` |
+| tile setup at SS, placed | WNS at least -45 ps | -2.2 ps | tile-02 |
+| top setup at SS, placed | WNS at least -45 ps | -533 ps (open) | top-01 |
+| tile utilization | 52% final | 48.9% placed | tile-02 |
+| SLVT share | at most 32% of cells | 17.0% in the tile, top not read | tile-02 |
 | timing closed, both modes, SS and FF | slack at least 0 | not run | |
-| SLVT share | at most 32% of cells | see runs/README.md | |
 | static IR drop at 1.25 x virus power | at most 3% | not run | |
 | idle power | at most 15% of full load | not run | |
 | clock skew and insertion | 100 ps, 595 ps | not run | |
 
-What is open is listed in signoff/pending with its figure.
+The tile's trial clock tree (tile-02) gave +0.4 ps of setup at SS and +9.9 ps
+of hold at FF, before routing. The synthesized sizes (59,051 cells a tile,
+49,866 in the top) are about twice the plan's estimates. These misses and the
+checks not yet run stand in signoff/pending with their figures. The locked
+planned sizes of both levels are twice the requirement's estimates, which is
+listed there too.
 
 ## Layout of the repository
 

@@ -55,7 +55,8 @@ export SYNTH_MEMORY_MAX_BITS = 8192
 # The die follows the tile's abstract: four tiles across with three channels, two tile rows and
 # the spine between them, and an edge margin all round.
 export TILE_EDGE_MARGIN = 2.16
-export TILE_CHANNEL = 8.1
+# 8.37 um makes the column pitch 123.12 um (285 x 0.432 um), on both the sites and the M5 tracks.
+export TILE_CHANNEL = 8.37
 export SPINE_HEIGHT = 104.22
 TILE_SIZE := $(shell awk '$$1 == "SIZE" {print $$2, $$4; exit}' $(TILE_VIEWS)/sdm_tile.lef 2>/dev/null || echo 0 0)
 DIE_SIZE := $(shell python3 -c 'w, h = $(word 1,$(TILE_SIZE)), $(word 2,$(TILE_SIZE)); \

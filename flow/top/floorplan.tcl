@@ -24,8 +24,9 @@ proc um {value} {
 }
 
 # TILES
-# Instance names keep the netlist's escaped brackets. Two rows of four. The south row stands R0 and the north row MX, so that every tile's pin edge
-# faces the spine between them. Lanes 0 to 3 run west to east in the north row, 4 to 7 in the south.
+# Two rows of four. The south row stands R0 and the north row MX, so that every tile's pin edge
+# faces the spine between them. Lanes 0 to 3 run west to east in the north row, 4 to 7 in the
+# south. Instance names keep the netlist's escaped brackets.
 set edge_margin $::env(TILE_EDGE_MARGIN)
 set channel $::env(TILE_CHANNEL)
 set tiles {}
@@ -50,13 +51,18 @@ if {$die_width < 2 * $edge_margin + 4 * $tile_width + 3 * $channel} {
   utl::error FLW 921 "Die is too narrow for four tiles and three channels of $channel um"
 }
 
+# Each column must stand on the site grid and on the M5 tracks, where the tile's pins are.
+set m5_pitch [expr {[[[ord::get_db_tech] findLayer M5] getPitchX] / double($::dbu)}]
 dict for {lane inst} $tiles {
   set column [expr {$lane % 4}]
-  set x [on_sites [expr {$edge_margin + $column * ($tile_width + $channel)}]]
+  set x [expr {$edge_margin + $column * ($tile_width + $channel)}]
+  if {abs($x - [on_sites $x]) > 1e-6 || abs($x / $m5_pitch - round($x / $m5_pitch)) > 1e-6} {
+    utl::error FLW 923 [format "Tile column at %.3f um is off the site grid or the M5 tracks" $x]
+  }
   if {$lane < 4} {
-    place_macro -macro_name [$inst getName] -location [list $x $north_y] -orientation MX
+    place_macro -macro_name [$inst getName] -location [list $x $north_y] -orientation MX -exact
   } else {
-    place_macro -macro_name [$inst getName] -location [list $x $south_y] -orientation R0
+    place_macro -macro_name [$inst getName] -location [list $x $south_y] -orientation R0 -exact
   }
   $inst setPlacementStatus FIRM
 }
@@ -83,11 +89,14 @@ set regfile_height [expr {[$regfile_master getHeight] / double($::dbu)}]
 set pin_gap 16.2
 set regfile_pitch [expr {$regfile_width + $pin_gap}]
 set first_x [expr {$die_width / 2 - 3 * $regfile_pitch + $pin_gap}]
-set regfile_y [on_rows [expr {($spine_bottom + $spine_top - $regfile_height) / 2}]]
+# Their pins are on M4, so they stand on rows that are also on M4 tracks, every 2.16 um.
+set row_on_tracks 2.16
+set regfile_middle [expr {($spine_bottom + $spine_top - $regfile_height) / 2}]
+set regfile_y [expr {$row_on_tracks * round($regfile_middle / $row_on_tracks)}]
 foreach index [lsort -integer [dict keys $regfiles]] {
   set inst [dict get $regfiles $index]
   set x [on_sites [expr {$first_x + $index * $regfile_pitch}]]
-  place_macro -macro_name [$inst getName] -location [list $x $regfile_y] -orientation R0
+  place_macro -macro_name [$inst getName] -location [list $x $regfile_y] -orientation R0 -exact
   $inst setPlacementStatus FIRM
 }
 

@@ -5,8 +5,9 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
-# The M9 straps are the supply pins. M8 and M9 carry the bumps, which alternate VDD and VSS on a 50 um pitch. At a 10 um pitch
-# for each net, every bump lands on a strap of its own net wherever it stands.
+# The M9 straps are the supply pins. M8 and M9 carry the bumps, which alternate VDD and VSS on a
+# 50 um pitch. At a 10 um pitch for each net, every bump lands on a strap of its own net wherever
+# it stands.
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins

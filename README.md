@@ -18,7 +18,7 @@ hardened tile `sdm_tile`.
 Not signed off, and not yet routed. The RTL, the reference model, the
 testbench and both levels' constraints are in place; the tile is placed and
 meets its placed-timing target, and the top is placed but misses timing by
-533 ps. Clock trees of record, routing, GDS, scan chains and the whole
+373 ps. Clock trees of record, routing, GDS, scan chains and the whole
 sign-off runs are still to come. Each figure below names the run that made it
 (runs/README.md has the run table and records).
 
@@ -29,7 +29,7 @@ sign-off runs are still to come. Each figure below names the run that made it
 | bench runs on RTL | all pass | 10 of 10 | signoff `--only design,bench` |
 | mutants | 26 of 30, 14 of 20 | met, 3 survivors | signoff `--only mutants` |
 | tile setup at SS, placed | WNS at least -45 ps | -2.2 ps | tile-02 |
-| top setup at SS, placed | WNS at least -45 ps | -533 ps (open) | top-01 |
+| top setup at SS, placed | WNS at least -45 ps | -373 ps (open) | top-01 |
 | tile utilization | 52% final | 48.9% placed | tile-02 |
 | SLVT share | at most 32% of cells | 17.0% in the tile, top not read | tile-02 |
 | timing closed, both modes, SS and FF | slack at least 0 | not run | |

@@ -10,6 +10,6 @@ for each run that decided something.
 |---|---|---|---|---|---|---|---|---|---|
 | tile-01 | sdm_tile | detailed placement | -209 | -199,031 | not timed | not routed | not run | 8,356 | tile-01-first-placement.rst |
 | tile-02 | sdm_tile | detailed placement (trial tree: +0.4) | -2.2 | -2.2 | +9.9 after the trial tree, FF | not routed | not run | 7,745 | tile-02-setup-at-placement.rst |
-| top-01 | gabbro_sdm | detailed placement | -533 | -1,370,562 | not timed | not routed | not run | see record | top-01-first-placement.rst |
+| top-01 | gabbro_sdm | detailed placement (third run) | -373 | -733,917 | -71.1 at FF, ideal clocks | not routed | not run | 7,800 in the spine | top-01-first-placement.rst |
 
 Hold is not timed before the clock tree, and no run has been routed yet.

@@ -5,7 +5,7 @@ The plan was reviewed twice before and during the RTL work, by reading the
 requirements and the plan and working concrete cases through them. Every case
 below held against the plan as it then stood. The table gives the fix and the
 bench run or flow run that covers it. Bench runs are named by their plusargs
-(doc/verification.rst lists them).
+(the verification notes, section Runs, list them).
 
 First review
 ------------
@@ -66,7 +66,7 @@ First review
      - medium
      - Shared reduction through ``mx(i)`` and ``my(j)``, 148 compare-selects,
        exact. The outline follows the first synthesis.
-     - first tile synthesis, counts in doc/floorplan.rst
+     - first tile synthesis, counts in the specification, section Size and the number of bins
 
 Second review
 -------------

@@ -12,8 +12,8 @@ on the feedback port.
 
 The block is built in two levels: the top, ``gabbro_sdm``, and eight copies of
 the hardened tile ``sdm_tile``, one per symbol lane. Ports, registers and the
-configuration packets are given in the gabbro-sdm interface document. This document gives the function, bit for bit, and the
-implementation plan.
+configuration packets are given in the gabbro-sdm interface document. This
+document gives the function, bit for bit, and the implementation plan.
 
 Constellation and number formats
 --------------------------------

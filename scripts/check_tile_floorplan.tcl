@@ -52,6 +52,52 @@ verdict utilization [expr {$utilization > 0.35 && $utilization <= 0.52}] \
 verdict scan_flops [expr {$flops == 0 && $scan_flops > 0}] \
   "$scan_flops scan flops, $flops plain flops"
 
+# SCAN CHAINS
+# Each chain is followed from its scan_in net through the SI pins. It must reach scan_out with every
+# scan flop used once, and the four chains must differ by at most one flop.
+set lengths {}
+set chained 0
+for {set chain 0} {$chain < 4} {incr chain} {
+  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set length 0
+  set ended 0
+  while {$net ne "NULL" && $length <= $scan_flops} {
+    if {[llength [$net getBTerms]] > 0 && [lsearch -exact [lmap bterm [$net getBTerms] {$bterm getName}] "scan_out\[$chain\]"] >= 0} {
+      set ended 1
+      break
+    }
+    set next "NULL"
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        set next $iterm
+      }
+    }
+    if {$next eq "NULL"} {
+      break
+    }
+    incr length
+    set net [[[$next getInst] findITerm QN] getNet]
+  }
+  lappend lengths [expr {$ended ? $length : -1}]
+  incr chained $length
+}
+set shortest [tcl::mathfunc::min {*}$lengths]
+set longest [tcl::mathfunc::max {*}$lengths]
+verdict scan_chains [expr {$shortest > 0 && $longest - $shortest <= 1 && $chained == $scan_flops}] \
+  "chain lengths $lengths (-1 for a chain that does not reach scan_out), $chained of $scan_flops flops"
+
+# SUPPLIES
+set unconnected 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {($type eq "POWER" || $type eq "GROUND") && [$iterm getNet] eq "NULL"} {
+      incr unconnected
+    }
+  }
+}
+verdict supplies [expr {$unconnected == 0}] "$unconnected supply pins on no net"
+
 # PIN SIDES AND LAYERS
 set die_top [$die yMax]
 set off_edge {}

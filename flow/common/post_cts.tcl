@@ -10,3 +10,6 @@ repair_timing_helper
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
+
+# SUPPLIES OF NEW CELLS
+global_connect

@@ -7,3 +7,6 @@ detailed_placement
 optimize_mirroring
 utl::info FLW 930 "Placement violations [check_placement -verbose]."
 estimate_parasitics -placement
+
+# SUPPLIES OF NEW CELLS
+global_connect

@@ -37,6 +37,8 @@ export MAX_ROUTING_LAYER = M6
 
 # PLACEMENT
 export PLACE_DENSITY = 0.62
+export POST_GLOBAL_PLACE_TCL = flow/common/scan_stitch.tcl
+export SCAN_CHAIN_PLAN = clk_dsp 0 4
 export POST_DETAIL_PLACE_TCL = flow/common/post_place.tcl
 
 # CLOCK TREE

@@ -44,14 +44,19 @@ Streams
 
 ``cfg_in``, ``cfg_out`` and ``fb`` are valid/ready streams: a word moves on an
 edge at which both are high. A source must hold valid and data until the word
-moves. ``cfg_out_ready`` goes straight to the load enable of the output
-register, so ``cfg_out`` moves one word every cycle under steady ready, and a
-sink whose ready follows valid one cycle late sees every word once.
+moves. ``cfg_out_ready`` goes only to the load enables of the output register
+and of a one-word skid register behind it, so ``cfg_out`` moves one word every
+cycle under steady ready, and a sink whose ready follows valid one cycle late
+sees every word once. The decoder stalls only when the skid register is full.
 ``cfg_in_ready`` and ``fb_ready`` come from registers and may drop at any time.
 ``cfg_in_ready`` drops for the cycle after each header word and while a read
 response is being sent, because every word is decoded on the edge after it
 moves and never waits in a buffer.
 ``sample_*`` has no back-pressure and is never stalled.
+
+``scan_en`` and ``test_mode`` are static in each mode. They may change only
+while both clocks are stopped or run at the shift period of 10 ns, so the
+constraints give their paths eleven clk_dsp periods.
 
 Sample to LLR
 ~~~~~~~~~~~~~

@@ -23,6 +23,9 @@ TILE_VIEW_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 ifeq ($(TILE_VIEW_STAGE),3_place)
 TILE_VIEW_SLOW = TILE_VIEW_SOURCE=$(TILE_RESULTS)/3_place.odb TILE_VIEW_TREE=$(TOP_VIEWS)/sdm_tile_tree.odb
 TILE_VIEW_FAST = TILE_VIEW_SOURCE=$(TOP_VIEWS)/sdm_tile_tree.odb
+else ifeq ($(TILE_VIEW_STAGE),6_final)
+TILE_VIEW_SLOW = TILE_VIEW_SOURCE=$(TILE_RESULTS)/6_final.odb TILE_VIEW_SPEF=$(TILE_RESULTS)/6_final.spef
+TILE_VIEW_FAST = $(TILE_VIEW_SLOW)
 else
 TILE_VIEW_SLOW = TILE_VIEW_SOURCE=$(TILE_RESULTS)/$(TILE_VIEW_STAGE).odb
 TILE_VIEW_FAST = $(TILE_VIEW_SLOW)
@@ -33,6 +36,7 @@ endif
 top-tile-views: $(TOP_VIEWS)/fakeregfile_32x46_fast.lib
 	$(TILE_VIEW_ORFS) run TILE_VIEW_CORNER=slow $(TILE_VIEW_SLOW) RUN_LOG_NAME_STEM=tile_views_slow
 	$(TILE_VIEW_ORFS) run TILE_VIEW_CORNER=fast $(TILE_VIEW_FAST) RUN_LOG_NAME_STEM=tile_views_fast
+	if [ -f $(TILE_RESULTS)/6_final.gds ]; then cp $(TILE_RESULTS)/6_final.gds $(TOP_VIEWS)/sdm_tile.gds; fi
 
 # The register file has one typical view for both corners. Read twice under one library name, it
 # would be skipped at the fast corner (STA-1140), so the fast corner reads a renamed copy.

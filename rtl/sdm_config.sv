@@ -133,7 +133,7 @@ module sdm_config
   logic        respond_error;
   logic        next_respond_error;
   logic        write_enable;
-  logic        response_load;
+  logic        response_space;  // the response buffer takes a word
   logic [31:0] response_word;
   logic [31:0] read_data;
   logic        read_mapped;
@@ -141,8 +141,6 @@ module sdm_config
   logic        header_error;
   logic        write_error;
   logic        read_error;
-
-  assign response_load = cfg_out_ready | ~cfg_out_valid;
 
   always_comb begin
     next_mode = mode;
@@ -191,7 +189,7 @@ module sdm_config
         if (header_due) begin
           response_word = {respond_error ? OP_ERROR : OP_RESPONSE, 4'h0, word_count, 8'h00, address};
         end
-        if (response_load) begin
+        if (response_space) begin
           if (header_due) begin
             next_header_due = 1'b0;
             if (word_count == 8'd0) begin
@@ -237,18 +235,40 @@ module sdm_config
     end
   end
 
-  // RESPONSE REGISTER
+  // RESPONSE BUFFER
+  // cfg_out_ready reaches only the output register's load and the skid
+  // register, so the decoder stalls on a register. A word pushed while the
+  // output register is held waits in the skid register.
+  logic        response_push;
+  logic        skid_valid;
+  logic [31:0] skid_data;
+  logic        output_load;
+
+  assign response_space = ~skid_valid;
+  assign response_push = (mode == MODE_RESPOND) & response_space;
+  assign output_load = cfg_out_ready | ~cfg_out_valid;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       cfg_out_valid <= 1'b0;
-    end else if (response_load) begin
-      cfg_out_valid <= (mode == MODE_RESPOND);
+      skid_valid <= 1'b0;
+    end else if (output_load) begin
+      cfg_out_valid <= skid_valid | response_push;
+      skid_valid <= 1'b0;
+    end else begin
+      skid_valid <= skid_valid | response_push;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (response_load) begin
-      cfg_out_data <= response_word;
+    if (!skid_valid) begin
+      skid_data <= response_word;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (output_load) begin
+      cfg_out_data <= skid_valid ? skid_data : response_word;
     end
   end
 

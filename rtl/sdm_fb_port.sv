@@ -59,14 +59,16 @@ module sdm_fb_port
   // READY
   // The FIFO and the skid buffer hold nine items. Ready stays high only while
   // every item held after this edge and one more arriving at the next fit, and
-  // the writer's view of the FIFO is never below its true fill.
+  // the writer's view of the FIFO is never below its true fill. An item is
+  // counted as arriving on every edge where ready is high, so that fb_valid
+  // stays out of the count.
   sdm_sync u_adapt_sync (
     .clk(clk_fec),
     .d  (adapt_rst),
     .q  (adapt_rst_fec)
   );
 
-  assign held_next = queue_used + 4'(push) + 4'(skid_valid_next) + 4'(port_valid_next);
+  assign held_next = queue_used + 4'(push) + 4'(skid_valid_next) + 4'(ready);
 
   always_ff @(posedge clk_fec) begin
     if (fec_ready_rst || fec_rst || adapt_rst_fec)

@@ -681,12 +681,24 @@ module sdm_inverter (
   // acc is whole when an instruction reaches the result stage.
   assign term = 27'(product >>> 14);
 
+  // Both low sums are formed and the scaled select comes after them, which
+  // keeps the select's fanout off the carry chain.
+  logic [ACC_WIDTH-1:0] addend_plain;
+  logic [ACC_WIDTH-1:0] addend_scaled;
+  logic [LOW_WIDTH-1:0] acc_kept;
+  logic [LOW_WIDTH:0]   sum_plain;
+  logic [LOW_WIDTH:0]   sum_scaled;
+
+  assign addend_plain = ACC_WIDTH'(product);
+  assign addend_scaled = ACC_WIDTH'(product >>> 14);
+  assign acc_kept = low_control_q.keep ? acc_low_q : '0;
+  assign sum_plain = {1'b0, acc_kept} + {1'b0, addend_plain[LOW_WIDTH-1:0]};
+  assign sum_scaled = {1'b0, acc_kept} + {1'b0, addend_scaled[LOW_WIDTH-1:0]};
+
   always_ff @(posedge clk) begin
-    logic [ACC_WIDTH-1:0] addend;
-    addend = low_control_q.scaled ? ACC_WIDTH'(product >>> 14) : ACC_WIDTH'(product);
-    addend_high_q <= addend[ACC_WIDTH-1:LOW_WIDTH];
+    addend_high_q <= low_control_q.scaled ? addend_scaled[ACC_WIDTH-1:LOW_WIDTH] : addend_plain[ACC_WIDTH-1:LOW_WIDTH];
     if (low_control_q.accumulate) begin
-      {acc_carry_q, acc_low_q} <= {1'b0, (low_control_q.keep ? acc_low_q : '0)} + {1'b0, addend[LOW_WIDTH-1:0]};
+      {acc_carry_q, acc_low_q} <= low_control_q.scaled ? sum_scaled : sum_plain;
     end
   end
 

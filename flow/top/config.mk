@@ -9,7 +9,7 @@ export NUM_CORES = 4
 DESIGN_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 export VERILOG_FILES = $(filter-out rtl/sdm_tile%.sv,$(DESIGN_FILES))
 export SYNTH_HDL_FRONTEND = slang
-export SDC_FILE = flow/top/gabbro_sdm.sdc
+export SDC_FILE = flow/top/gabbro_sdm_flow.sdc
 # The flow erases SDC_FILE after synthesis; the post-tree hook reads the SDC by this name.
 export DESIGN_SDC_FILE = $(SDC_FILE)
 
@@ -21,6 +21,7 @@ REGFILE_LIB = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_32x46.lib
 ifneq ($(wildcard $(TILE_VIEWS)/sdm_tile_slow.lib),)
 export ADDITIONAL_LEFS = $(TILE_VIEWS)/sdm_tile.lef $(REGFILE)
 export ADDITIONAL_LIBS = $(TILE_VIEWS)/sdm_tile_slow.lib $(REGFILE_LIB)
+export ADDITIONAL_GDS = $(wildcard $(TILE_VIEWS)/sdm_tile.gds)
 else
 # Without the tile's views (CI stops the tile at global placement) the top is synthesized with
 # the tile as a black box taken from its RTL, which is enough for the early constraint checks.
@@ -74,6 +75,10 @@ export MAX_ROUTING_LAYER = M7
 
 # PLACEMENT
 export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_TCL = flow/common/scan_stitch.tcl
+# The tiles' chains run straight between the ports and the tiles; the top's own four follow the clocks.
+export SCAN_CHAIN_PLAN = clk_dsp 32 3 clk_fec 35 1
+export POST_DETAIL_PLACE_TCL = flow/common/post_place.tcl
 
 # CLOCK TREE
 export PRE_CTS_TCL = flow/common/pre_cts.tcl

@@ -40,7 +40,11 @@ if {[info exists ::env(TILE_VIEW_TREE)]} {
 set_propagated_clock [all_clocks]
 
 # PARASITICS
-estimate_parasitics -placement
+if {[info exists ::env(TILE_VIEW_SPEF)]} {
+  read_spef $::env(TILE_VIEW_SPEF)
+} else {
+  estimate_parasitics -placement
+}
 set_clock_latency -source 0 [all_clocks]
 
 # VIEWS

@@ -13,7 +13,8 @@ TILE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=flow/tile/config.mk WORK_HOME=$(TILE_WORK) \
   DONT_USE_CELLS='$(TILE_DONT_USE)'
 
-.PHONY: tile-synth tile-floorplan tile-place tile-ci tile-reports tile-picture tile-clean
+.PHONY: tile-synth tile-floorplan tile-place tile-cts tile-route tile-finish tile-gds tile-ci \
+  tile-reports tile-picture tile-clean
 
 tile-synth:
 	$(TILE_ORFS) clean_synth
@@ -31,6 +32,18 @@ $(TILE_RESULTS)/1_synth.odb:
 
 $(TILE_RESULTS)/2_floorplan.odb: | $(TILE_RESULTS)/1_synth.odb
 	$(TILE_ORFS) do-floorplan
+
+tile-cts: | $(TILE_RESULTS)/3_place.odb
+	$(TILE_ORFS) do-cts
+
+tile-route: | $(TILE_RESULTS)/4_cts.odb
+	$(TILE_ORFS) do-route
+
+tile-finish: | $(TILE_RESULTS)/5_route.odb
+	$(TILE_ORFS) do-finish
+
+tile-gds: | $(TILE_RESULTS)/6_final.odb
+	$(TILE_ORFS) do-gds
 
 # Any single step of the stock flow, such as tile-step-do-3_5_place_dp.
 tile-step-%:

@@ -4,7 +4,7 @@
 TOP_WORK ?= build/top
 TOP_RESULTS = $(TOP_WORK)/results/asap7/gabbro_sdm/base
 TOP_VIEWS = $(TOP_WORK)/tile_views
-TILE_VIEW_STAGE ?= 3_place
+TILE_VIEW_STAGE ?= 6_final
 
 # Same list as the tile's, from the command line for the same reason.
 TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4* DFFLQx4*
@@ -31,11 +31,13 @@ TILE_VIEW_SLOW = TILE_VIEW_SOURCE=$(TILE_RESULTS)/$(TILE_VIEW_STAGE).odb
 TILE_VIEW_FAST = $(TILE_VIEW_SLOW)
 endif
 
-.PHONY: top-tile-views top-synth top-floorplan top-place top-reports top-picture top-clean
+.PHONY: top-tile-views top-synth top-floorplan top-place top-cts top-route top-finish top-gds \
+  top-reports top-picture top-clean
 
 top-tile-views: $(TOP_VIEWS)/fakeregfile_32x46_fast.lib
 	$(TILE_VIEW_ORFS) run TILE_VIEW_CORNER=slow $(TILE_VIEW_SLOW) RUN_LOG_NAME_STEM=tile_views_slow
 	$(TILE_VIEW_ORFS) run TILE_VIEW_CORNER=fast $(TILE_VIEW_FAST) RUN_LOG_NAME_STEM=tile_views_fast
+	$(TILE_VIEW_ORFS) run TILE_VIEW_CORNER=typical $(TILE_VIEW_FAST) RUN_LOG_NAME_STEM=tile_views_typical
 	if [ -f $(TILE_RESULTS)/6_final.gds ]; then cp $(TILE_RESULTS)/6_final.gds $(TOP_VIEWS)/sdm_tile.gds; fi
 
 # The register file has one typical view for both corners. Read twice under one library name, it
@@ -63,6 +65,18 @@ top-floorplan: | $(TOP_RESULTS)/1_synth.odb
 
 top-place: | $(TOP_RESULTS)/2_floorplan.odb
 	$(TOP_ORFS) do-place
+
+top-cts: | $(TOP_RESULTS)/3_place.odb
+	$(TOP_ORFS) do-cts
+
+top-route: | $(TOP_RESULTS)/4_cts.odb
+	$(TOP_ORFS) do-route
+
+top-finish: | $(TOP_RESULTS)/5_route.odb
+	$(TOP_ORFS) do-finish
+
+top-gds: | $(TOP_RESULTS)/6_final.odb
+	$(TOP_ORFS) do-gds
 
 $(TOP_RESULTS)/1_synth.odb:
 	$(TOP_ORFS) synth

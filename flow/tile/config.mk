@@ -18,6 +18,8 @@ export CORNER = WC
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
+# Read only where the tile's typical view is written, for the top's power.
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES)
 
 # SYNTHESIS
 # The stock adder map (FAx1, HAxp5) gives slow ripple arithmetic, so adders stay with Yosys and

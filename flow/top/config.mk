@@ -81,10 +81,10 @@ export SCAN_CHAIN_PLAN = clk_dsp 32 3 clk_fec 35 1
 export POST_DETAIL_PLACE_TCL = flow/common/post_place.tcl
 
 # CLOCK TREE
-export PRE_CTS_TCL = flow/common/pre_cts.tcl
+export PRE_CTS_TCL = flow/top/pre_cts.tcl
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = flow/common/post_cts.tcl
+export POST_CTS_TCL = flow/top/post_cts.tcl
 
 # REPAIR
 export HOLD_SLACK_MARGIN = 10

@@ -50,12 +50,12 @@ set_output_delay {*}$dsp -max 365 $cfg_outputs
 set_output_delay {*}$dsp -min 0 $cfg_outputs
 
 # The scan ports run straight to the tiles, whose own budgets are 400 ps each way; 100 ps
-# here leaves 300 ps for the wires across the top. scan_en and test_mode stay free, so that
-# the flow also repairs hold on the shift paths.
-set scan_inputs [get_ports {scan_en test_mode scan_in[*]}]
+# here leaves 300 ps for the wires across the top. Chain 35 is on clk_fec. scan_en and
+# test_mode stay free, so that the flow also repairs hold on the shift paths.
+set scan_inputs [concat [get_ports {scan_en test_mode}] [get_ports -regexp {scan_in\[([0-9]|[12][0-9]|3[0-4])\]}]]
 set_input_delay {*}$dsp -max 100 $scan_inputs
 set_input_delay {*}$dsp -min 0 $scan_inputs
-set scan_outputs [get_ports {scan_out[*]}]
+set scan_outputs [get_ports -regexp {scan_out\[([0-9]|[12][0-9]|3[0-4])\]}]
 set_output_delay {*}$dsp -max 100 $scan_outputs
 set_output_delay {*}$dsp -min 0 $scan_outputs
 
@@ -66,6 +66,14 @@ set_input_delay {*}$fec -max 600 $fb_inputs
 set_input_delay {*}$fec -min 0 $fb_inputs
 set_output_delay {*}$fec -max 600 [get_ports fb_ready]
 set_output_delay {*}$fec -min 0 [get_ports fb_ready]
+
+# The top's last chain runs on clk_fec, with the same 100 ps as the other scan ports.
+set fec_scan_input [get_ports {scan_in[35]}]
+set_input_delay {*}$fec -max 100 $fec_scan_input
+set_input_delay {*}$fec -min 0 $fec_scan_input
+set fec_scan_output [get_ports {scan_out[35]}]
+set_output_delay {*}$fec -max 100 $fec_scan_output
+set_output_delay {*}$fec -min 0 $fec_scan_output
 
 # SYNCHRONIZERS
 # Every crossing and both reset inputs enter a clock through the first stage of a two-stage

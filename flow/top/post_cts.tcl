@@ -1,0 +1,22 @@
+# REGISTER FILE CLOCKS
+set block [ord::get_db_block]
+foreach entry $::regfile_clocks {
+  lassign $entry inst_name pin flops
+  set inst [$block findInst $inst_name]
+  lassign [[$inst findITerm $pin] getAvgXY] found pin_x pin_y
+  set nearest ""
+  set best 1e18
+  foreach flop_name $flops {
+    lassign [[$block findInst $flop_name] getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$distance < $best} {
+      set best $distance
+      set nearest $flop_name
+    }
+  }
+  set leaf [[[$block findInst $nearest] findITerm CLK] getNet]
+  [$inst findITerm $pin] connect $leaf
+  utl::info FLW 952 "$inst_name/$pin on [$leaf getName], beside $nearest"
+}
+
+source flow/common/post_cts.tcl

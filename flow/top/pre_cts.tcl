@@ -14,7 +14,7 @@ foreach inst [[ord::get_db_block] getInsts] {
     set net [$iterm getNet]
     set flops {}
     foreach sink [$net getITerms] {
-      if {[[$sink getMTerm] getName] eq "CLK" && [string match SDFH* [[$sink getInst] getMaster] getName]]} {
+      if {[[$sink getMTerm] getName] eq "CLK" && [string match SDFH* [[[$sink getInst] getMaster] getName]]} {
         lappend flops [[$sink getInst] getName]
       }
     }

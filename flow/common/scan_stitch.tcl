@@ -103,6 +103,26 @@ foreach {root first count} $::env(SCAN_CHAIN_PLAN) {
                          || [drives_port [lindex $members $last]])} {
       incr last -1
     }
+    # Where SCAN_END_AT_PORT is set, the chain ends instead on its flop nearest scan_out, which
+    # keeps the output's path short in func mode.
+    if {[info exists ::env(SCAN_END_AT_PORT)]} {
+      set port_box [[$block findBTerm "scan_out\[[expr {$first + $chain}]\]"] getBBox]
+      set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+      set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
+      set best 1e18
+      for {set index 0} {$index < [llength $members]} {incr index} {
+        set inst [lindex $members $index]
+        if {[string match *stage1_q* [$inst getName]] || [drives_port $inst]} {
+          continue
+        }
+        lassign [$inst getLocation] x y
+        set distance [expr {abs($x - $port_x) + abs($y - $port_y)}]
+        if {$distance < $best} {
+          set best $distance
+          set last $index
+        }
+      }
+    }
     set members [concat [lreplace $members $last $last] [list [lindex $members $last]]]
 
     set index [expr {$first + $chain}]

@@ -78,6 +78,7 @@ export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = flow/common/scan_stitch.tcl
 # The tiles' chains run straight between the ports and the tiles; the top's own four follow the clocks.
 export SCAN_CHAIN_PLAN = clk_dsp 32 3 clk_fec 35 1
+export SCAN_END_AT_PORT = 1
 export POST_DETAIL_PLACE_TCL = flow/common/post_place.tcl
 
 # CLOCK TREE

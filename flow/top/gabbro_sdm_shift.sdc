@@ -56,10 +56,14 @@ set_output_delay {*}$dsp -min 0 $cfg_outputs
 
 # The scan ports run straight to the tiles, whose own budgets are 400 ps each way; 100 ps
 # here leaves 300 ps for the wires across the top. Chain 35 is on clk_fec.
-set scan_inputs [get_ports -regexp {scan_in\[([0-9]|[12][0-9]|3[0-4])\]}]
+set scan_inputs {}
+set scan_outputs {}
+for {set chain 0} {$chain < 35} {incr chain} {
+  set scan_inputs [concat $scan_inputs [get_ports "scan_in\[$chain\]"]]
+  set scan_outputs [concat $scan_outputs [get_ports "scan_out\[$chain\]"]]
+}
 set_input_delay {*}$dsp -max 100 $scan_inputs
 set_input_delay {*}$dsp -min 0 $scan_inputs
-set scan_outputs [get_ports -regexp {scan_out\[([0-9]|[12][0-9]|3[0-4])\]}]
 set_output_delay {*}$dsp -max 100 $scan_outputs
 set_output_delay {*}$dsp -min 0 $scan_outputs
 

@@ -170,18 +170,49 @@ Mutants
 -------
 
 Sign-off draws 30 mutants over all modules and 20 more in control logic and
-runs every bench run against each. In the run of the design at the time the
-bench landed, the bars were met and three mutants survived:
+runs every bench run against each. The run after the response skid buffer
+went in caught 29 of 30 and 18 of 20 (bars 26 and 14). Three mutants
+survived:
 
-- ``sdm_config``: the reset value of the LOAD_DEFAULTS request inverted. A
-  clk_dsp reset already loads the default table, so a request held through
-  the reset should give the same tables. If it gives a second default load
-  instead, a direct table write made right after the first load would be
-  overwritten. That test is not written yet, so this survivor is open.
+- ``sdm_config``: the reset value of the LOAD_DEFAULTS request inverted. The
+  request ends one cycle after the clk_dsp reset falls, which is always while
+  the adaptation reset is still high, and during that reset the inverter's
+  pending-defaults flag only follows the request. The flag is therefore low
+  when the adaptation reset ends and no second default load happens. The
+  ``table`` run writes entries right after the default load and uses them,
+  and it passes on the mutated RTL. We found no input that shows this mutant
+  at a port.
 - ``sdm_broadcast``: the reset term of the broadcast register's clock-gate
   enable inverted.
 - ``sdm_tile``: the root clock gate's enable stuck at 1.
 
-The other two change only when a clock runs, not what any register holds, so
-no port shows them. They stay listed as survivors, since no test at the ports
-can catch them, and the idle power figure is what measures the gates.
+The last two change only when a clock runs, not what any register holds, so
+no port shows them. All three stay listed as survivors, and the idle power
+figure is what measures the gates.
+
+Coverage
+--------
+
+Sign-off's coverage check runs in CI with the other function checks. The
+bench reaches 99.8% of the RTL's lines and 99.6% of its branches. Two points
+stay uncovered:
+
+- the else arm of the inverter's wait for its SRAM word. The estimator raises
+  its read valid exactly one cycle after the accept that starts the wait, and
+  the adaptation reset clears both, so no input reaches it.
+- the inverter's mantissa rounding to -512. It needs a correlation above
+  0.999 with the largest diagonal in the top 1/1024 of its octave, and a
+  search with the reference model found no such case.
+
+Reset with unknown state
+------------------------
+
+``scripts/reset_x_sim.sh`` (``make reset-sim``) simulates the RTL in Icarus
+Verilog with every register unknown at the start, holds both resets for their
+minimum length, and fails if ``llr_valid``, ``cfg_in_ready``,
+``cfg_out_valid`` or ``fb_ready`` is unknown in any sample from the end of the
+reset through 800 idle cycles. Icarus rejects some whole-array assignments in
+the tile's RTL, so the script converts the RTL with Yosys (read_slang, proc,
+write_verilog) first, which keeps the registers' unknown start. With
+``--self-test`` it removes the reset of ``cfg_out_valid`` in a copy of the RTL
+and expects the failure.

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # Landing checks: sign-off groups that need no layout, the tile through global placement,
-# the early constraint checks on both levels and the floorplan rules.
+# the early constraint checks on both levels, the floorplan rules and a four-state reset simulation.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -23,8 +23,10 @@ step() {
 }
 
 # FUNCTION
-step top-function signoff run signoff/gabbro_sdm.toml --only lock,design,bench,mutants --out build/ci/gabbro_sdm
+step top-function signoff run signoff/gabbro_sdm.toml --only lock,design,bench,coverage,mutants --out build/ci/gabbro_sdm
 step tile-function signoff run signoff/sdm_tile.toml --only lock,design --out build/ci/sdm_tile
+step reset-sim bash scripts/reset_x_sim.sh
+step reset-sim-self-test bash scripts/reset_x_sim.sh --self-test
 
 # TILE THROUGH GLOBAL PLACEMENT
 step tile-place make tile-ci

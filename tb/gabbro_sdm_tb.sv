@@ -1414,7 +1414,25 @@ module gabbro_sdm_tb;
       sample_style = S_OFF;
       check_counters($sformatf("table round %0d", round));
     end
-    flush_pipeline();
+
+    // direct writes to bin 0 every few cycles while the inverter writes the bins of a freeze
+    for (int k = 0; k < 12; k++) fb_tx.push_back(random_item(1 + k % 4));
+    drain_feedback();
+    cfg_write1(ADDR_THRESH, forcing_thresh(0));
+    stage_and_commit(random_entry(1'b0), 5'd0);
+    set_control(1'b0, 1'b1, 1'b0, 1'b0);
+    sample_style = S_NEAR;
+    valid_percent = 30;
+    for (int k = 0; k < 300; k++) begin
+      cfg_push(header(OP_WRITE, 1, ADDR_TABLE_COMMIT), 0);
+      cfg_push(32'd0, 0);
+    end
+    cfg_wait_sent();
+    sample_style = S_OFF;
+    wait_inverter();
+    check_counters("direct writes beside the inverter");
+    cfg_write1(ADDR_THRESH, {2'b0, 10'd90, 10'd60, 10'd30});
+    probe(60, 100);
     read_reg(ADDR_STATUS, value);
     if (value != 32'h8) fail($sformatf("STATUS %h at the end", value));
   endtask
@@ -1432,6 +1450,7 @@ module gabbro_sdm_tb;
 
   task automatic run_corner();
     logic [31:0] value;
+    entry_t scaled_entry;
 
     // saturated LLRs and distances
     count_saturation = 1;
@@ -1493,6 +1512,23 @@ module gabbro_sdm_tb;
     end
     freeze_now();
     check_counters("near-singular covariance");
+
+    // A component sixteen times another, with little noise of its own, gives an inverse diagonal
+    // above 2^43 and so an LLR shift clamped at 0. The items are fixed, because a short leak
+    // over random noise may fail the pivot instead.
+    cfg_write1(ADDR_LEAK, 2);
+    cfg_write1(ADDR_COV_FLOOR, 0);
+    for (int k = 0; k < 40; k++) begin
+      int value_x = (3 * k) % 7 - 3;
+      fb_tx.push_back({4'd14, 6'd0, make_lane(24 + value_x, 24 + 16 * value_x + (2 * k) % 5 - 2,
+                                               24 + k % 9 - 4, 24 + k % 11 - 5)});
+    end
+    freeze_now();
+    check_counters("scaled component");
+    if (est.invert_bin(14, regs.sigma0sq[19:0], int'(regs.min_count), int'(regs.cov_floor), int'(regs.pivot_floor),
+                       scaled_entry) != INV_OK || entry_lsh(scaled_entry) != 0)
+      fail("the scaled component did not reach an LLR shift of 0");
+    probe(80, 100);
 
     // MIN_COUNT and the saturating item count
     cfg_write1(ADDR_LEAK, 7);

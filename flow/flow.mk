@@ -13,7 +13,7 @@ TILE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=flow/tile/config.mk WORK_HOME=$(TILE_WORK) \
   DONT_USE_CELLS='$(TILE_DONT_USE)'
 
-.PHONY: tile-synth tile-floorplan tile-place tile-cts tile-route tile-finish tile-gds tile-ci \
+.PHONY: tile-synth tile-floorplan tile-place tile-cts tile-route tile-eco tile-finish tile-gds tile-ci \
   tile-reports tile-picture tile-clean
 
 tile-synth:
@@ -38,6 +38,10 @@ tile-cts: | $(TILE_RESULTS)/3_place.odb
 
 tile-route: | $(TILE_RESULTS)/4_cts.odb
 	$(TILE_ORFS) do-route
+
+# Chains stitched before their output buffers existed get them here, on the routed database.
+tile-eco: | $(TILE_RESULTS)/5_route.odb
+	$(TILE_ORFS) run RUN_SCRIPT=flow/common/eco_scan_buffers.tcl RUN_LOG_NAME_STEM=5_4_eco NUM_CORES=8
 
 tile-finish: | $(TILE_RESULTS)/5_route.odb
 	$(TILE_ORFS) do-finish

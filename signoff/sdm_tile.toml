@@ -1,5 +1,6 @@
 include = "signoff/sdm_tile.limits.toml"
 design = "designs/sdm_tile.json"
+patience = 4
 
 [files]
 synth = "build/tile/results/asap7/sdm_tile/base/1_2_yosys.v"

@@ -170,5 +170,8 @@ foreach root [array names flops] {
 }
 utl::info FLW 945 "Stitched $stitched scan flops"
 
+source flow/common/scan_out_buffers.tcl
+buffer_scan_outputs $block
+
 # Cells added since the floorplan, such as placement buffers, get their supplies here.
 global_connect

@@ -31,7 +31,7 @@ TILE_VIEW_SLOW = TILE_VIEW_SOURCE=$(TILE_RESULTS)/$(TILE_VIEW_STAGE).odb
 TILE_VIEW_FAST = $(TILE_VIEW_SLOW)
 endif
 
-.PHONY: top-tile-views top-synth top-floorplan top-place top-cts top-route top-finish top-gds \
+.PHONY: top-tile-views top-synth top-floorplan top-place top-cts top-route top-eco top-finish top-gds \
   top-reports top-picture top-clean
 
 top-tile-views: $(TOP_VIEWS)/fakeregfile_32x46_fast.lib
@@ -71,6 +71,9 @@ top-cts: | $(TOP_RESULTS)/3_place.odb
 
 top-route: | $(TOP_RESULTS)/4_cts.odb
 	$(TOP_ORFS) do-route
+
+top-eco: | $(TOP_RESULTS)/5_route.odb
+	$(TOP_ORFS) run RUN_SCRIPT=flow/common/eco_scan_buffers.tcl RUN_LOG_NAME_STEM=5_4_eco NUM_CORES=8
 
 top-finish: | $(TOP_RESULTS)/5_route.odb
 	$(TOP_ORFS) do-finish

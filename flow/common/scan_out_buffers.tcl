@@ -12,7 +12,7 @@ proc buffer_scan_outputs {block} {
     set net [$bterm getNet]
     set from_flop 0
     foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal] && [string match SDFH* [[$iterm getInst] getMaster] getName]]} {
+      if {[$iterm isOutputSignal] && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
         set from_flop 1
       }
     }

@@ -4,10 +4,14 @@ include flow/top.mk
 # ==== END PHYSICAL DESIGN ====
 
 # ==== CHECKS ====
-.PHONY: ci bench top-netlist
+.PHONY: ci bench top-netlist signoff
 
 ci:
 	bash scripts/ci.sh
+
+# Both levels from a clean work area to GDS, the sign-off command on each and the own scripts.
+signoff:
+	bash scripts/signoff.sh
 
 bench:
 	signoff run signoff/gabbro_sdm.toml --only design,bench --out build/bench

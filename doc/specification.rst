@@ -256,3 +256,25 @@ save about 2,800 cells and 700 um2, and leave the tile near 56,000 cells. We
 keep ``N_BINS`` at 16, because no allowed value comes near 30,000 and folding
 the bins would weaken every table. The count stays listed as a miss against the
 estimate. The top synthesizes to 49,866 cells, against an estimate of 17,000.
+
+RTL freeze
+----------
+
+The RTL is frozen from the first full pass through both levels. The outlines
+are fixed with it, as derived in the floorplan notes (sections Tile outline
+and Top level):
+
+========== =================== ======================================
+level      die                 reason
+========== =================== ======================================
+sdm_tile   114.75 x 142.83 um  core 15,838 um2 from the first netlist's
+                               7,101 um2 with 16% growth at 52%; the
+                               routed tile ends at 51.9%
+gabbro_sdm 488.43 x 394.20 um  four tiles across and two rows with the
+                               spine between, aspect 0.807
+========== =================== ======================================
+
+The synthesized sizes stay as in the section above, except that the top now
+has 50,880 cells after its response skid buffer and the inverter's second
+low sum. After the freeze an RTL change needs a reason from a report, a
+review or a failing test, and its commit names that reason.

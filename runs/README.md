@@ -11,5 +11,8 @@ for each run that decided something.
 | tile-01 | sdm_tile | detailed placement | -209 | -199,031 | not timed | not routed | not run | 8,356 | tile-01-first-placement.rst |
 | tile-02 | sdm_tile | detailed placement (trial tree: +0.4) | -2.2 | -2.2 | +9.9 after the trial tree, FF | not routed | not run | 7,745 | tile-02-setup-at-placement.rst |
 | top-01 | gabbro_sdm | detailed placement (third run) | -373 | -733,917 | -71.1 at FF, ideal clocks | not routed | not run | 7,800 in the spine | top-01-first-placement.rst |
+| top-02 | gabbro_sdm | detailed placement | +0.13 | 0 | not judged, ideal clocks | not routed | not run | 7,910 in the spine | top-02-placement-after-rtl-fixes.rst |
+| tile-03 | sdm_tile | GDS, sign-off run | +2.0 | 0 | +1.4 at FF | 0 | 0 (deck), 0 (router) | 8,157 | tile-03-first-routed-signoff.rst |
 
-Hold is not timed before the clock tree, and no run has been routed yet.
+Hold is not timed before the clock tree. From tile-03 on, slack is sign-off's,
+on extracted parasitics with propagated clocks.

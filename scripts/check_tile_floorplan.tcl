@@ -73,6 +73,14 @@ for {set chain 0} {$chain < 4} {incr chain} {
       }
     }
     if {$next eq "NULL"} {
+      # The port may sit behind its output buffer.
+      foreach iterm [$net getITerms] {
+        set output [[$iterm getInst] findITerm Y]
+        if {[string match BUF* [[[$iterm getInst] getMaster] getName]] && $output ne "NULL" && [$output getNet] ne "NULL"
+            && [lsearch -exact [lmap bterm [[$output getNet] getBTerms] {$bterm getName}] "scan_out\[$chain\]"] >= 0} {
+          set ended 1
+        }
+      }
       break
     }
     incr length

@@ -1,6 +1,11 @@
-include = "signoff/gabbro_sdm.limits.toml"
+include = ["signoff/gabbro_sdm.limits.toml", "signoff/gabbro_sdm.power.toml"]
 design = "design.json"
 patience = 4
+
+[files]
+synth = "build/top/results/asap7/gabbro_sdm/base/1_2_yosys.v"
+odb = "build/top/results/asap7/gabbro_sdm/base/6_final.odb"
+gds = "build/top/results/asap7/gabbro_sdm/base/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -22,6 +27,9 @@ reason = "scan flops and chains are put in by the layout flow"
 
 [[macro]]
 name = "sdm_tile"
+lef = "build/top/tile_views/sdm_tile.lef"
+gds = "build/tile/results/asap7/sdm_tile/base/6_final.gds"
+lib = { slow = "build/top/tile_views/sdm_tile_slow.lib", typical = "build/top/tile_views/sdm_tile_typical.lib", fast = "build/top/tile_views/sdm_tile_fast.lib" }
 
 # Scan ports run straight to the tiles, whose budgets are 400 ps each way, so the top keeps 100 ps.
 [[timing.port]]

@@ -1,6 +1,7 @@
 # ==== PHYSICAL DESIGN (flow/flow.mk) ====
 include flow/flow.mk
 include flow/top.mk
+include flow/reports.mk
 # ==== END PHYSICAL DESIGN ====
 
 # ==== CHECKS ====

@@ -212,6 +212,17 @@ edge   unit     register
 19     top      ``llr_data`` port register
 ====== ======== ====================================================================
 
+Clock tree
+----------
+
+Skew is at most 100 ps and insertion at most 595 ps for each clock, counted
+from the clock port to every register and register-file clock pin across both
+levels, at SS with the late derate. Skew is the spread between the earliest
+and the latest of those arrivals. The split is about 300 ps on the top's trunk
+and 250 ps inside a tile, with 45 ps kept in hand. The tile's port budgets
+count from its mean clock arrival, and the top's tree allows for the
+insertion that the tile's view gives.
+
 Units
 -----
 

@@ -125,6 +125,14 @@ Flow settings
 - ``DFFHQx4`` is not used, because it has no scan twin. After the floorplan
   every ``DFFHQN`` is replaced by the ``SDFH`` of the same drive and flavor.
   Until the chains are stitched each scan flop takes its own output on SI.
+- The chains are stitched right after global placement. The flops of each
+  clock run in a serpentine over 6.48 um bands and are cut into chains that
+  differ by at most one flop. The tile has four chains on clk_dsp. The top has
+  three on clk_dsp and one on clk_fec, so no chain needs a lockup latch, and
+  each of the top's chains ends on its flop nearest its ``scan_out`` pin,
+  because that path is timed in func mode against the 100 ps port budget.
+  No chain ends on a synchronizer's first stage or on a flop that drives a
+  port, and every ``scan_out`` gets a BUFx2 beside its pin.
 - The flow times the slow and the fast corner together. Setup is repaired at
   placement with ideal clocks, and again after the clock tree, once the SDC has
   been read again with the tree built, so that the port budgets count from the

@@ -39,10 +39,11 @@ record.
 | tile static IR drop at the workload | at most 0.8% | 0.155% | tile-03 |
 | tile DRC, LVS | clean | clean | tile-03 |
 | tile power on the workload | | 15.4 mW | tile-03 |
+| SLVT share | at most 32% of cells | tile 16.3%, top 7.7%, block 15.3% | scripts/utilization.tcl on tile-03 and the top's global route (top-03) |
 | top setup at SS, placed | WNS at least -45 ps | +0.13 ps | top-02 |
 | top setup at SS, global route | slack at least 0 | +0.05 ps, estimated | top-03 |
 | top timing, power, drop, decks | as the limits give | not run | |
-| idle against full-load power | at most 15% | not run | |
+| idle against full-load power | at most 15% | 1.3% on a trial top (no tree), not of record | scripts/power_ratio.py |
 
 Open items, each in signoff/pending with its figure:
 
@@ -55,6 +56,9 @@ Open items, each in signoff/pending with its figure:
 - The synthesized sizes (59,051 cells a tile, 50,880 in the top) are about
   twice the plan's estimates, and the locked planned sizes are twice the
   requirement's estimates.
+
+The tile's static drop map, from the voltage files of the tile-03 sign-off
+run, is runs/tile_ir_map.png.
 
 The RTL is frozen (specification, RTL freeze) with both outlines: the tile at
 114.75 x 142.83 um and the top at 488.43 x 394.20 um.

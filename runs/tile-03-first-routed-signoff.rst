@@ -33,8 +33,9 @@ It passed 25 checks, DRC and LVS among them, and failed two:
   database. The ECO's detailed route needed more memory than the machine had
   free while the top was being routed (killed at 20 GB), so the tile of record
   is still the unbuffered one.
-- ``record``: no runs/signoff.csv row yet. It is written by a run with
-  ``--record``.
+- ``record``: no runs/signoff.csv row yet. A second whole run with
+  ``--record`` wrote it, with the same figures, and found everything else as
+  the first run did.
 
 Five of 50 mutants survived in the tile's own draw (the bars were met): two
 in the LLR digit logic, one in the table's valid-bit update, and two in the

@@ -16,7 +16,7 @@ hardened tile `sdm_tile`.
 ## Status
 
 Not signed off. The tile is routed to GDS and has a whole sign-off run, which
-passes 25 checks and fails two (listed below). The top is placed, has its
+passes 25 checks and has one open item (listed below). The top is placed, has its
 clock tree and is globally routed with timing met on estimated parasitics,
 but its detailed route has not finished, so the top has no GDS and no
 sign-off run yet. Each figure names the run that made it (runs/README.md has
@@ -50,7 +50,6 @@ Open items, each in signoff/pending with its figure:
 - The tile's scan outputs have no port buffer in the tile of record
   (electrical). The stitch now adds them, and `make tile-eco` adds them to a
   routed tile, but that ECO's route was stopped by the machine's memory limit.
-- runs/signoff.csv has no row yet (record).
 - The top's detailed route did not finish (two attempts stopped by the memory
   limit), so nothing of the top is signed off.
 - The synthesized sizes (59,051 cells a tile, 50,880 in the top) are about

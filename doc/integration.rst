@@ -64,3 +64,28 @@ Scan and test
 shift from ``scan_in`` to ``scan_out`` at up to 100 MHz. Chains 0 to 31 belong
 to the tiles (four to a tile) and 32 to 35 to the top. ASAP7 scan flops have
 only an inverting output, so a chain may invert its data.
+
+Hand-off views
+--------------
+
+``make handoff`` collects the views in ``build/handoff`` from the routed top.
+
+============================= ============================================
+file                          contents
+============================= ============================================
+``gabbro_sdm.gds``            layout, with the eight tiles merged in
+``gabbro_sdm.lef``            abstract, pins and obstructions on M1 to M7
+``gabbro_sdm_slow.lib``       timing model at SS, 0.63 V, 100 C
+``gabbro_sdm_typical.lib``    timing model at TT
+``gabbro_sdm_fast.lib``       timing model at FF
+``gabbro_sdm.v``              top netlist, which instantiates ``sdm_tile``
+``gabbro_sdm.spef``           top parasitics, the tiles excluded
+``gabbro_sdm_func.sdc``       functional mode constraints
+``gabbro_sdm_shift.sdc``      scan shift mode constraints
+``sdm_tile/``                 tile netlist, parasitics, LEF and Liberty
+============================= ============================================
+
+Each Liberty view is written in a session that loads only its own corner,
+and from the constraints without a driving cell on the inputs, so the chip's
+own input transitions apply. The register files have only a typical view, so
+their timing at SS and FF is estimated (the constraints derate them).

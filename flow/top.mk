@@ -16,18 +16,18 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # The tile's own configuration gives the libraries. Its work area is only read.
 TILE_VIEW_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=flow/tile/config.mk WORK_HOME=$(TOP_VIEWS)/work \
-  DONT_USE_CELLS='$(TILE_DONT_USE)' RUN_SCRIPT=flow/top/tile_views.tcl \
-  TILE_SDC=flow/tile/sdm_tile.sdc TILE_VIEW_DIR=$(TOP_VIEWS)
+  DONT_USE_CELLS='$(TILE_DONT_USE)' RUN_SCRIPT=flow/common/views.tcl \
+  VIEW_SDC=flow/tile/sdm_tile.sdc VIEW_DIR=$(TOP_VIEWS)
 
 # Before the tile's own tree exists, the slow session builds one for the views.
 ifeq ($(TILE_VIEW_STAGE),3_place)
-TILE_VIEW_SLOW = TILE_VIEW_SOURCE=$(TILE_RESULTS)/3_place.odb TILE_VIEW_TREE=$(TOP_VIEWS)/sdm_tile_tree.odb
-TILE_VIEW_FAST = TILE_VIEW_SOURCE=$(TOP_VIEWS)/sdm_tile_tree.odb
+TILE_VIEW_SLOW = VIEW_SOURCE=$(TILE_RESULTS)/3_place.odb VIEW_TREE=$(TOP_VIEWS)/sdm_tile_tree.odb
+TILE_VIEW_FAST = VIEW_SOURCE=$(TOP_VIEWS)/sdm_tile_tree.odb
 else ifeq ($(TILE_VIEW_STAGE),6_final)
-TILE_VIEW_SLOW = TILE_VIEW_SOURCE=$(TILE_RESULTS)/6_final.odb TILE_VIEW_SPEF=$(TILE_RESULTS)/6_final.spef
+TILE_VIEW_SLOW = VIEW_SOURCE=$(TILE_RESULTS)/6_final.odb VIEW_SPEF=$(TILE_RESULTS)/6_final.spef
 TILE_VIEW_FAST = $(TILE_VIEW_SLOW)
 else
-TILE_VIEW_SLOW = TILE_VIEW_SOURCE=$(TILE_RESULTS)/$(TILE_VIEW_STAGE).odb
+TILE_VIEW_SLOW = VIEW_SOURCE=$(TILE_RESULTS)/$(TILE_VIEW_STAGE).odb
 TILE_VIEW_FAST = $(TILE_VIEW_SLOW)
 endif
 
@@ -35,9 +35,9 @@ endif
   top-reports top-picture top-clean
 
 top-tile-views: $(TOP_VIEWS)/fakeregfile_32x46_fast.lib
-	$(TILE_VIEW_ORFS) run TILE_VIEW_CORNER=slow $(TILE_VIEW_SLOW) RUN_LOG_NAME_STEM=tile_views_slow
-	$(TILE_VIEW_ORFS) run TILE_VIEW_CORNER=fast $(TILE_VIEW_FAST) RUN_LOG_NAME_STEM=tile_views_fast
-	$(TILE_VIEW_ORFS) run TILE_VIEW_CORNER=typical $(TILE_VIEW_FAST) RUN_LOG_NAME_STEM=tile_views_typical
+	$(TILE_VIEW_ORFS) run VIEW_CORNER=slow $(TILE_VIEW_SLOW) RUN_LOG_NAME_STEM=tile_views_slow
+	$(TILE_VIEW_ORFS) run VIEW_CORNER=fast $(TILE_VIEW_FAST) RUN_LOG_NAME_STEM=tile_views_fast
+	$(TILE_VIEW_ORFS) run VIEW_CORNER=typical $(TILE_VIEW_FAST) RUN_LOG_NAME_STEM=tile_views_typical
 	if [ -f $(TILE_RESULTS)/6_final.gds ]; then cp $(TILE_RESULTS)/6_final.gds $(TOP_VIEWS)/sdm_tile.gds; fi
 
 # The register file has one typical view for both corners. Read twice under one library name, it
@@ -100,3 +100,30 @@ top-picture:
 
 top-clean:
 	rm -rf $(TOP_RESULTS) $(TOP_WORK)/logs $(TOP_WORK)/reports $(TOP_WORK)/objects
+
+# HAND-OFF VIEWS
+# What chip integration takes: the merged GDS, the abstract, Liberty for each corner (one session
+# a corner), the netlists, the parasitics and the constraints of both modes. The top's netlist
+# instantiates the tile, whose own netlist and parasitics come with it.
+HANDOFF_DIR ?= build/handoff
+TOP_VIEW_ORFS = $(TOP_ORFS) RUN_SCRIPT=flow/common/views.tcl VIEW_SDC=flow/top/gabbro_sdm.sdc \
+  VIEW_DIR=$(HANDOFF_DIR)/gabbro_sdm VIEW_SOURCE=$(TOP_RESULTS)/6_final.odb \
+  VIEW_SPEF=$(TOP_RESULTS)/6_final.spef WORK_HOME=$(HANDOFF_DIR)/work
+
+.PHONY: handoff
+
+handoff: | $(TOP_RESULTS)/6_final.gds
+	rm -rf $(HANDOFF_DIR)
+	for corner in slow fast typical; do \
+	  $(TOP_VIEW_ORFS) run VIEW_CORNER=$$corner RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
+	done
+	cp $(TOP_RESULTS)/6_final.gds $(HANDOFF_DIR)/gabbro_sdm/gabbro_sdm.gds
+	cp $(TOP_RESULTS)/6_final.v $(HANDOFF_DIR)/gabbro_sdm/gabbro_sdm.v
+	cp $(TOP_RESULTS)/6_final.spef $(HANDOFF_DIR)/gabbro_sdm/gabbro_sdm.spef
+	cp flow/top/gabbro_sdm.sdc $(HANDOFF_DIR)/gabbro_sdm/gabbro_sdm_func.sdc
+	cp flow/top/gabbro_sdm_shift.sdc $(HANDOFF_DIR)/gabbro_sdm/gabbro_sdm_shift.sdc
+	mkdir -p $(HANDOFF_DIR)/sdm_tile
+	cp $(TILE_RESULTS)/6_final.v $(HANDOFF_DIR)/sdm_tile/sdm_tile.v
+	cp $(TILE_RESULTS)/6_final.spef $(HANDOFF_DIR)/sdm_tile/sdm_tile.spef
+	cp $(TOP_VIEWS)/sdm_tile.lef $(TOP_VIEWS)/sdm_tile_*.lib $(HANDOFF_DIR)/sdm_tile/
+	ls -l $(HANDOFF_DIR)/gabbro_sdm $(HANDOFF_DIR)/sdm_tile

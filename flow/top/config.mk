@@ -14,7 +14,7 @@ export SDC_FILE = flow/top/gabbro_sdm_flow.sdc
 export DESIGN_SDC_FILE = $(SDC_FILE)
 
 # MACROS
-# The tile's views come from flow/top/tile_views.tcl.
+# The tile's views come from flow/common/views.tcl.
 TILE_VIEWS ?= build/top/tile_views
 REGFILE = $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_32x46.lef
 REGFILE_LIB = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_32x46.lib
@@ -42,6 +42,8 @@ TILE_LIBS := $(wildcard $(TILE_VIEWS)/sdm_tile_slow.lib)
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TILE_LIBS) $(REGFILE_LIB)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TILE_LIBS:_slow.lib=_fast.lib) \
   $(wildcard $(TILE_VIEWS)/fakeregfile_32x46_fast.lib)
+# Only the hand-off views read the typical corner, one session a corner.
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(TILE_LIBS:_slow.lib=_typical.lib) $(REGFILE_LIB)
 
 # SYNTHESIS
 # The same choices as the tile, for the inverter's and estimator's arithmetic.

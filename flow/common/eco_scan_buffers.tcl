@@ -29,7 +29,25 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
-foreach net $changed {
+# The router can stop on a pin of an untouched net that has lost its access point (DRT-1231).
+# Such pins are listed one a line in ECO_REROUTE_PINS, and their nets are routed again too.
+set reroute $changed
+if {[info exists ::env(ECO_REROUTE_PINS)] && [file exists $::env(ECO_REROUTE_PINS)]} {
+  set pins_in [open $::env(ECO_REROUTE_PINS) r]
+  foreach pin_name [split [string trim [read $pins_in]] "\n"] {
+    set split_at [string last "/" $pin_name]
+    set inst [$block findInst [string range $pin_name 0 [expr {$split_at - 1}]]]
+    if {$inst eq "NULL"} {
+      utl::error FLW 962 "No instance for pin $pin_name"
+    }
+    set net [[$inst findITerm [string range $pin_name [expr {$split_at + 1}] end]] getNet]
+    lappend reroute $net
+    utl::info FLW 963 "Routing [$net getName] again for $pin_name"
+  }
+  close $pins_in
+}
+
+foreach net $reroute {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire

@@ -13,6 +13,8 @@ for each run that decided something.
 | top-01 | gabbro_sdm | detailed placement (third run) | -373 | -733,917 | -71.1 at FF, ideal clocks | not routed | not run | 7,800 in the spine | top-01-first-placement.rst |
 | top-02 | gabbro_sdm | detailed placement | +0.13 | 0 | not judged, ideal clocks | not routed | not run | 7,910 in the spine | top-02-placement-after-rtl-fixes.rst |
 | tile-03 | sdm_tile | GDS, sign-off run | +2.0 | 0 | +1.4 at FF | 0 | 0 (deck), 0 (router) | 8,157 | tile-03-first-routed-signoff.rst |
+| top-03 | gabbro_sdm | global route (detailed route stopped twice by memory) | +0.05, estimated | 0 | repaired on estimates | 0 | not routed | 140,690 die cells and tiles | top-03-tree-and-global-route.rst |
+| tile-04 | sdm_tile | scan output ECO, GDS, sign-off PASS | +2.2 | 0 | +1.4 at FF | 0 | 0 (deck), 0 (router) | 8,157 | tile-04-scan-buffer-eco.rst |
 
 Hold is not timed before the clock tree. From tile-03 on, slack is sign-off's,
 on extracted parasitics with propagated clocks.

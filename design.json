@@ -70,7 +70,8 @@
       "+test=freeze",
       "+test=table",
       "+test=corner",
-      "+test=guard"
+      "+test=guard",
+      "+test=tile"
     ]
   },
   "spec": "doc/specification.rst",

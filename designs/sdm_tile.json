@@ -52,7 +52,8 @@
     "timescale": "1ns/1ps",
     "instance": "dut.g_lane[0].u_tile",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=tile"
     ]
   },
   "spec": "doc/specification.rst",

@@ -125,6 +125,9 @@ corner         extreme entries and samples, LLR_SCALE 0 and 255,     LLR and dis
                PIVOT_FLOOR below 64, an empty freeze, LOAD_DEFAULTS
 guard          every ``V`` and ``K`` on each side with a neighbour   bins through distinct entries in all 16
                model, valid vectors and 35 % gaps                    bins, ``guard_n_out`` and ``guard_s_out``
+tile           LLR_SCALE through every Booth digit window with       every LLR; after the idle reset, LLRs of 0
+               varied entry shifts, then a clk_dsp reset of idle     for at least 300 symbols ahead of the
+               tiles and symbols ahead of the default table          default table
 ============== ===================================================== ==========================================
 
 On the RTL the runs take 8.8 s together on one core of the shared machine.
@@ -169,10 +172,42 @@ figure                meaning
 Mutants
 -------
 
-Sign-off draws 30 mutants over all modules and 20 more in control logic and
-runs every bench run against each. The run after the response skid buffer
-went in caught 29 of 30 and 18 of 20 (bars 26 and 14). Three mutants
-survived:
+Sign-off draws 30 mutants over all modules and 20 more in control logic at
+each level, and runs every bench run against each. The bars are 26 and 14.
+The tile is checked through the top's bench, with the mutants placed in
+``dut.g_lane[0].u_tile`` and the ``workload`` and ``tile`` runs.
+
+====== ============= ================= =========
+level  all, of 30    control, of 20    survivors
+====== ============= ================= =========
+top    29 caught     18 caught         3
+tile   30 caught     19 caught         1
+====== ============= ================= =========
+
+Three more mutants of the tile's draw were proved to change no output and
+were replaced.
+
+With the workload run alone, five tile mutants survived. We added the
+``tile`` run for them. It drives the cases below and checks every LLR against
+the model as the other runs do.
+
+- A Booth window of 000 taken as a digit of two in digit 1 or 2, and bit 9 of
+  the doubled difference of the first LLR stuck at 0 in digit 3. The
+  workload's LLR_SCALE of 12 has no window of 000 in digits 1 and 2, and its
+  digit 3 is 0. The run steps LLR_SCALE through the 16 values with two equal
+  nibbles, which puts every window in digits 1 to 3 and every even window in
+  digit 0. The entries have ``lsh`` from 6 to 17, so that enough products
+  stay inside the clamp.
+- The write enable of bin 5 stuck at 1 in the update of the valid flags, and
+  the reset term of the root clock-gate enable inverted. Both leave a written
+  entry valid through a clk_dsp reset, the second only when no symbol or write
+  keeps the tile's clock running. The run writes every bin, lets the tiles go
+  idle, resets clk_dsp alone, and sends symbols of bin 5 and of the reset
+  thresholds before the default lands. Each must get LLRs of 0. The run fails
+  if STATUS[3] is already high after them, because the check then proves
+  nothing.
+
+Four mutants stay as survivors.
 
 - ``sdm_config``: the reset value of the LOAD_DEFAULTS request inverted. The
   request ends one cycle after the clk_dsp reset falls, which is always while
@@ -183,12 +218,21 @@ survived:
   and it passes on the mutated RTL. We found no input that shows this mutant
   at a port.
 - ``sdm_broadcast``: the reset term of the broadcast register's clock-gate
-  enable inverted.
-- ``sdm_tile``: the root clock gate's enable stuck at 1.
+  enable inverted. Outside a reset the gate is then always open. In a reset
+  it stays shut only while nothing loads and ``bus_valid`` is low, which is
+  the value that the reset would give it.
+- ``sdm_tile`` in the top's draw: the root clock gate's enable stuck at 1. An
+  open gate loads every register as an ungated clock would.
+- ``sdm_tile`` in the tile's draw: ``write_valid_q`` stuck at 0 in the root
+  clock-gate enable. A write held in T0 then lands on the next edge that
+  something else lets through, instead of on the edge after its capture. Only
+  a valid symbol shows an entry at the ports, and it opens the gate on the
+  edge that captures it into T0, so the write has landed before the table is
+  read for it. A clk_dsp reset also opens the gate. It lands the write while
+  it clears the valid flags, which leaves the state of the unmutated tile.
 
-The last two change only when a clock runs, not what any register holds, so
-no port shows them. All three stay listed as survivors, and the idle power
-figure is what measures the gates.
+The last three change only when a clock runs, not what any port or register
+read shows. The idle power figure is what measures the gates.
 
 Coverage
 --------

@@ -1582,6 +1582,51 @@ module gabbro_sdm_tb;
     flush_pipeline();
   endtask
 
+  // entry with a chosen LLR shift, so that some products stay inside the clamp
+  function automatic entry_t shifted_entry(int lsh);
+    entry_t entry = random_entry(1'b0);
+    entry.bits[140:136] = 5'(lsh);
+    return entry;
+  endfunction
+
+  task automatic run_tile();
+    logic [31:0] value;
+    longint checked;
+
+    // LLR_SCALE over all Booth digit windows
+    for (int bin = 0; bin < N_BINS; bin++) stage_and_commit(shifted_entry(6 + bin % 12), 5'(bin));
+    cycles(COMMIT_LATENCY + 2);
+    cfg_write1(ADDR_THRESH, {2'b0, 10'd90, 10'd60, 10'd30});
+    sample_spread = 60;
+    for (int nibble = 0; nibble < 16; nibble++) begin
+      cfg_write1(ADDR_LLR_SCALE, {24'd0, 4'(nibble), 4'(nibble)});
+      run_samples(S_NEAR, 80, 100);
+    end
+    flush_pipeline();
+    sample_spread = 30;
+
+    // Reset the tiles while they are idle, so that nothing but the reset runs their clocks, then
+    // send symbols before the default lands. Each must see an invalid entry and give LLRs of 0.
+    for (int bin = 0; bin < N_BINS; bin++) stage_and_commit(shifted_entry(8 + bin % 4), 5'(bin));
+    cycles(COMMIT_LATENCY + 2);
+    flush_pipeline();
+    pulse_reset(1'b1, 1'b0, 0.3, 1'b0);
+    wait (cfg_in_ready === 1'b1);
+    checked = symbols_checked;
+    cfg_write1(ADDR_THRESH, forcing_thresh(5));
+    run_samples(S_NEAR, 60, 100);
+    cfg_write1(ADDR_THRESH, THRESH_RESET);
+    run_samples(S_NEAR, 60, 100);
+    flush_pipeline();
+    read_reg(ADDR_STATUS, value);
+    if (value[3]) fail("the default table landed before the symbols that test the invalid entries");
+    $display("tile: %0d symbols checked before the default table", symbols_checked - checked);
+    if (symbols_checked - checked < 300) fail("too few symbols checked before the default table");
+    wait_defaults();
+    probe(60, 100);
+    check_counters("after the idle reset");
+  endtask
+
   // TOP
   initial begin : watchdog
     #(WATCHDOG_NS);
@@ -1612,6 +1657,7 @@ module gabbro_sdm_tb;
       "table": run_table();
       "corner": run_corner();
       "guard": run_guard();
+      "tile": run_tile();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_cfg_idle();

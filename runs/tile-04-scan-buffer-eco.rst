@@ -35,5 +35,6 @@ The figures are those of ``signoff run signoff/sdm_tile.toml --record`` on
 the ECO database, which passed every check but one. That one was the
 pending row of the fixed item, which sign-off fails once nothing fails under
 it. The row was removed and the tile's whole sign-off run repeated on the
-same database. The tile's views (LEF, and Liberty at SS, TT and FF, each in
+same database, which gave SIGNOFF PASS (27 checks passed, the rest not
+applicable to the tile). The tile's views (LEF, and Liberty at SS, TT and FF, each in
 a session of its own) were then written again from it.

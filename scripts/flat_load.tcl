@@ -33,7 +33,7 @@ set top_netlist [need_file [setting TOP_NETLIST $top_results/6_final.v] "top net
 set tile_netlist [need_file [setting TILE_NETLIST $tile_results/6_final.v] "tile netlist"]
 set top_spef [need_file [setting TOP_SPEF build/signoff/gabbro_sdm/parasitics/$kit_corner.spef] "top parasitics"]
 set tile_spef [need_file [setting TILE_SPEF build/signoff/sdm_tile/parasitics/$kit_corner.spef] "tile parasitics"]
-set sdc_files [setting SDC flow/top/gabbro_sdm.sdc]
+set sdc_files [setting SDC {flow/top/gabbro_sdm.sdc flow/top/gabbro_sdm_func.sdc}]
 foreach sdc $sdc_files {
   need_file $sdc "constraints"
 }

@@ -11,53 +11,56 @@ that the FEC returns on a feedback port (clk_fec, 825 MHz), accumulated in six
 built in ASAP7 in two levels: the top `gabbro_sdm` and eight copies of the
 hardened tile `sdm_tile`.
 
-![routed tile](runs/tile_routed.png)
+![routed top](runs/top_routed.png)
 
 ## Status
 
-Not signed off. The tile is routed to GDS and has a whole sign-off run, which
-passes 25 checks and has one open item (listed below). The top is placed, has its
-clock tree and is globally routed with timing met on estimated parasitics,
-but its detailed route has not finished, so the top has no GDS and no
-sign-off run yet. Each figure names the run that made it (runs/README.md has
-the run table and the records). The figures of tile-03 come from the sign-off
-run on the tile flow of commit a70729c, whose routed database is the tile of
-record.
+Not signed off. The tile is routed to GDS and its sign-off run says SIGNOFF
+PASS (run tile-04, after a scan output buffer ECO on the routed tile). The top
+is routed to GDS with no router or deck violation and has a whole sign-off
+run in both modes (run top-04), which fails six checks. Two of them were
+configuration and pass in a partial run since (crossings, and setup in
+functional mode). Every open item stands in signoff/pending with its figure.
+Each figure names the run that made it (runs/README.md has the run table and
+the records). The runs come from the flow of commit 36a3220 for the tile and
+the top's databases of runs top-03 and top-04.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | throughput | 8 symbols a cycle | 8 | bench `+test=workload`, signoff bench |
 | sample to LLR latency | at most 20 cycles | 19 | bench `+test=workload`, signoff bench |
-| bench runs on RTL | all pass | 10 of 10 | signoff bench |
+| bench runs on RTL | all pass | 11 of 11 | signoff bench |
 | coverage | 90% of lines and branches | 99.8% and 99.6% | signoff coverage (top) |
-| mutants | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | signoff mutants (top) |
-| tile setup, func, SS | slack at least 0 | +2.0 ps | tile-03 |
-| tile hold, func, FF | slack at least 0 | +1.4 ps | tile-03 |
-| tile shift mode, SS and FF | slack at least 0 | +9.09 ns setup, +1.4 ps hold | tile-03 |
+| mutants, top | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | signoff mutants (top) |
+| mutants, tile | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | signoff mutants (tile), with the `tile` run |
+| tile sign-off | SIGNOFF PASS | PASS, 27 checks | tile-04 |
+| tile setup, func, SS | slack at least 0 | +2.2 ps | tile-04 |
+| tile hold, func, FF | slack at least 0 | +1.4 ps | tile-04 |
 | tile clock skew and latency | 100 ps, 595 ps | 25 ps, 275 ps | tile-03 |
-| tile utilization | 52% final | 51.9% | tile-03 |
-| tile static IR drop at the workload | at most 0.8% | 0.155% | tile-03 |
-| tile DRC, LVS | clean | clean | tile-03 |
-| tile power on the workload | | 15.4 mW | tile-03 |
-| SLVT share | at most 32% of cells | tile 16.3%, top 7.7%, block 15.3% | scripts/utilization.tcl on tile-03 and the top's global route (top-03) |
-| top setup at SS, placed | WNS at least -45 ps | +0.13 ps | top-02 |
-| top setup at SS, global route | slack at least 0 | +0.05 ps, estimated | top-03 |
-| top timing, power, drop, decks | as the limits give | not run | |
-| idle against full-load power | at most 15% | 1.3% on a trial top (no tree), not of record | scripts/power_ratio.py |
+| tile utilization | 52% final | 51.9% | tile-04 |
+| tile static IR drop | at most 0.8% | 0.155% | tile-04 |
+| top setup, SS and FF | slack at least 0 | +4.7 ps at SS | top-04, partial run after the functional-mode fix |
+| top hold | slack at least 0 | -59.4 ps at SS, -32.1 ps at FF (input ports) | top-04 |
+| top slew | 320 ps | 571 ps, 193 pins (ports through the channels) | top-04 |
+| top port-register skew | 45.5 ps | 92.8 ps | top-04 |
+| top static IR drop | at most 1.6% | 3.40% (register file pins) | top-04 |
+| top DRC, LVS, routing | clean | clean | top-04 |
+| top power on the workload | | 186.4 mW | top-04 |
+| flat timing across the hierarchy | slack at least 0 | setup +2.2 ps SS, hold -80.4 ps SS, -43.6 ps FF | scripts/flat_sta.tcl on top-04 |
+| clk_dsp across the hierarchy | 595 ps, 100 ps | 755.4 ps, 184.6 ps | scripts/clock_report.tcl on top-04 |
+| SLVT share | at most 32% of cells | tile 16.3%, top 7.7%, block 15.3% | scripts/utilization.tcl on tile-04 and top-04 |
+| idle against full-load power | at most 15% | 1.8% | scripts/power_ratio.py on top-04 |
+| scan shift through every chain | all pass | 36 chains pass | scripts/scan_shift.py on both final netlists |
 
-Open items, each in signoff/pending with its figure:
+The static drop maps from the sign-off runs' voltage files are
+runs/tile_ir_map.png and runs/top_ir_map.png.
 
-- The tile's scan outputs have no port buffer in the tile of record
-  (electrical). The stitch now adds them, and `make tile-eco` adds them to a
-  routed tile, but that ECO's route was stopped by the machine's memory limit.
-- The top's detailed route did not finish (two attempts stopped by the memory
-  limit), so nothing of the top is signed off.
-- The synthesized sizes (59,051 cells a tile, 50,880 in the top) are about
-  twice the plan's estimates, and the locked planned sizes are twice the
-  requirement's estimates.
-
-The tile's static drop map, from the voltage files of the tile-03 sign-off
-run, is runs/tile_ir_map.png.
+The open items of the top need its floorplan again: the north and south
+ports' nets run 148 um of M3 up channels without rows, the tile's views
+changed after the top was built, the drop sits on the register files' supply
+pins, and the spine's port registers sit late on the tree. `make signoff` has
+not been run in one piece from a clean checkout. Its stages were run one by
+one here.
 
 The RTL is frozen (specification, RTL freeze) with both outlines: the tile at
 114.75 x 142.83 um and the top at 488.43 x 394.20 um.
@@ -102,6 +105,9 @@ corner a session, then the top), runs `signoff run` on each and then the own
 scripts: floorplan rules, scan shift simulation through every chain
 (`make scan-sim`), the four-state reset simulation (`make reset-sim`) and the
 post-layout reports. It ends with `N passed, N failed`.
+
+`make handoff` collects the views for chip integration in build/handoff
+(integration notes, hand-off views). It has not been run yet.
 
 Other targets: `make bench`, `make coverage`, the tile stages `tile-synth`,
 `tile-floorplan`, `tile-place`, `tile-cts`, `tile-route`, `tile-eco`,

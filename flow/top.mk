@@ -70,10 +70,11 @@ top-cts: | $(TOP_RESULTS)/3_place.odb
 	$(TOP_ORFS) do-cts
 
 top-route: | $(TOP_RESULTS)/4_cts.odb
-	$(TOP_ORFS) do-route
+	$(TOP_ORFS) do-route NUM_CORES=8
 
 top-eco: | $(TOP_RESULTS)/5_route.odb
-	$(TOP_ORFS) run RUN_SCRIPT=flow/common/eco_scan_buffers.tcl RUN_LOG_NAME_STEM=5_4_eco NUM_CORES=8
+	$(TOP_ORFS) run RUN_SCRIPT=flow/top/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
+	$(TOP_ORFS) run RUN_SCRIPT=flow/top/eco.tcl RUN_LOG_NAME_STEM=5_4_eco NUM_CORES=8
 
 top-finish: | $(TOP_RESULTS)/5_route.odb
 	$(TOP_ORFS) do-finish

@@ -12,6 +12,8 @@ PAD = 16.0
 STRAP_WIDTH = 2.0
 STRAP_PITCH = 10.0
 STRAP_CENTRE = {"VDD": 8.08, "VSS": 3.08}
+FEED_SQUARE = 2.0
+FEED_OFFSETS = [-PAD / 2 + FEED_SQUARE / 2 + FEED_SQUARE * k for k in range(int(PAD / FEED_SQUARE))]
 
 
 def straps_under(net, centre):
@@ -39,8 +41,10 @@ def main():
             straps = straps_under(net, x)
             if not straps:
                 raise SystemExit(f"no {net} strap under the bump at {x}, {y}")
+            # Sign-off feeds a 2 um square at each point, so eight points a strap cover the
+            # strap's whole length under the pad.
             for strap in straps:
-                for offset in (-6.0, 0.0, 6.0):
+                for offset in FEED_OFFSETS:
                     points[net].append((strap, y + offset))
 
     with open(args.out, "w") as out:

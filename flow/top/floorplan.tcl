@@ -142,11 +142,11 @@ set west_high [expr {$edge_margin + $tile_width - $halo}]
 pin_region top $west_low $west_high [concat [bus_bits guard_n_in 64] [bus_bits guard_n_out 64]]
 pin_region bottom $west_low $west_high [concat [bus_bits guard_s_in 64] [bus_bits guard_s_out 64]]
 
-# Clocks, resets, configuration and feedback come down the middle channel from the north, and
-# the scan pins up it from the south. The band is wider than the channel, by a short jog in the
-# margin at each side.
+# Clocks, resets, configuration and feedback come in from the north over the middle channel, and
+# the scan pins from the south. On M7, two tracks apart, their 116 pins need 15 um, so the band
+# reaches over the tiles at each side of the channel.
 set centre [expr {$die_width / 2}]
-set band 6.5
+set band 9.0
 pin_region top [expr {$centre - $band}] [expr {$centre + $band}] \
   [concat cfg_in_valid cfg_in_ready [bus_bits cfg_in_data 32] \
      cfg_out_valid cfg_out_ready [bus_bits cfg_out_data 32] \
@@ -155,4 +155,33 @@ pin_region top [expr {$centre - $band}] [expr {$centre + $band}] \
 pin_region bottom [expr {$centre - $band}] [expr {$centre + $band}] \
   [concat scan_en test_mode [bus_bits scan_in 36] [bus_bits scan_out 36]]
 
-place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 0 -min_distance 2 -min_distance_in_tracks
+# The north and south pins stand on M7, which crosses the tiles: their lower layers are the tiles'
+# obstructions, and the channels and side margins of the tile rows are closed to M1 to M6 below, so
+# that these nets run straight over the tiles on M7 instead of down the unrowed channels on M3.
+place_pins -hor_layers M4 -ver_layers M7 -corner_avoidance 0 -min_distance 2 -min_distance_in_tracks
+
+# ROUTING OBSTRUCTIONS
+# In each tile row, from the tile's outer edge to the spine: the west and east margins and the three
+# channels. The strip between the die edge and the tiles stays open for short jogs at the pins.
+set closed {}
+set columns_x [list [$core xMin]]
+for {set column 0} {$column < 4} {incr column} {
+  set left [expr {$edge_margin + $column * ($tile_width + $channel)}]
+  lappend columns_x [um $left] [um [expr {$left + $tile_width}]]
+}
+lappend columns_x [$core xMax]
+foreach {x0 x1} $columns_x {
+  if {$x1 <= $x0} {
+    continue
+  }
+  lappend closed [list $x0 [um $south_y] $x1 [um $spine_bottom]]
+  lappend closed [list $x0 [um $spine_top] $x1 [um [expr {$north_y + $tile_height}]]]
+}
+set tech [ord::get_db_tech]
+foreach layer_name {M1 M2 M3 M4 M5 M6} {
+  set layer [$tech findLayer $layer_name]
+  foreach box $closed {
+    odb::dbObstruction_create $block $layer {*}$box
+  }
+}
+utl::info FLW 924 "[llength $closed] channel and margin areas of the tile rows closed on M1 to M6"

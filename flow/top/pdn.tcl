@@ -13,7 +13,9 @@ add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
+# M7 on a 5.4 um pitch for each net: at 10.8 um, the drop in M7 between the register files and the
+# nearest M8 strap of their net was a third of the top's worst (run top-04).
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 2.0
 add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 3.0 -pitch 10.0 -offset 2.0
 add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 3.0 -pitch 10.0 -offset 2.0
 add_pdn_connect -grid top -layers {M1 M2}
@@ -30,9 +32,15 @@ define_pdn_grid -macro -cells sdm_tile -name tile -voltage_domains CORE
 add_pdn_connect -grid tile -layers {M6 M7} -cut_pitch {0.078 0.078}
 
 # REGISTER FILES
-# Their supply pins are M4 bars across the full width, reached by M5 straps of their own.
+# Their supply pins are thin M4 bars across the full width (0.096 um, about 30 ohm end to end), and
+# each draws about 4.2 mW at the workload (sign-off's power of run top-04), so they get a dense
+# grid of their own: M5 straps every 0.6 um for each net across the bars, M6 straps every 1.08 um
+# across those, and the core's M7 above. With M5 alone every 1.2 um and the core's M6 every 5.4 um,
+# the six of them drew the top's worst drop, 3.4% (run top-04).
 define_pdn_grid -macro -cells fakeregfile_32x46 -name regfile -voltage_domains CORE \
   -halo {2 2 2 2}
-add_pdn_stripe -grid regfile -layer M5 -width 0.12 -spacing 0.072 -pitch 1.2 -offset 0.5
+add_pdn_stripe -grid regfile -layer M5 -width 0.12 -spacing 0.18 -pitch 0.6 -offset 0.2
+add_pdn_stripe -grid regfile -layer M6 -width 0.288 -spacing 0.252 -pitch 1.08 -offset 0.2
 add_pdn_connect -grid regfile -layers {M4 M5}
 add_pdn_connect -grid regfile -layers {M5 M6}
+add_pdn_connect -grid regfile -layers {M6 M7} -cut_pitch {0.078 0.078}

@@ -19,4 +19,10 @@ foreach entry $::regfile_clocks {
   utl::info FLW 952 "$inst_name/$pin on [$leaf getName], beside $nearest"
 }
 
+# GATED BRANCHES
+# Each early branch behind a clock gate is delayed toward the latest one (flow/top/clock_balance.tcl).
+source flow/top/clock_balance.tcl
+set_propagated_clock [all_clocks]
+clock_balance::run clk_dsp
+
 source flow/common/post_cts.tcl

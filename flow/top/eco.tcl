@@ -1,0 +1,149 @@
+# ROUTED ECO OF THE TOP
+# On the routed database, with the routed wires' own parasitics at each corner: scan outputs that
+# still lack a port buffer get one, clock leaves whose slew is high get a stronger driver, and
+# hold misses that the detailed route left are repaired. Unchanged cells are locked around
+# legalization, so only new and resized cells move, and only their nets are routed again.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_route.odb 5_route.sdc
+source flow/common/scan_out_buffers.tcl
+set block [ord::get_db_block]
+
+# The flow has erased SDC_FILE; the port budgets need the built tree.
+set ::clock_tree_built 1
+read_sdc $::env(DESIGN_SDC_FILE)
+set_propagated_clock [all_clocks]
+
+# The routed wires' parasitics, extracted in a session of their own (flow/top/eco_extract.tcl).
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco.spef
+}
+
+proc eco_report {label} {
+  utl::info FLW 970 "Timing $label, both corners"
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  report_tns -max -digits 1
+  report_tns -min -digits 1
+  report_check_types -max_slew -violators -digits 1
+}
+eco_report "before the ECO"
+
+set masters {}
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+remove_fillers
+if {[info exists ::env(FASTROUTE_TCL)]} {
+  source $::env(FASTROUTE_TCL)
+}
+global_route -start_incremental
+
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+
+# SCAN OUTPUTS
+set scan_changed [buffer_scan_outputs $block]
+utl::info FLW 971 "Buffered [expr {[llength $scan_changed] / 2}] scan outputs"
+
+# CLOCK LEAVES
+# Sign-off's clock slew limit (60 ps) binds at TT, where slew is lower than at SS by about a third:
+# a buffer that drives register clock pins which see more than ECO_CLOCK_SLEW ps at SS becomes the
+# strongest tree buffer. The trunk is left as built, so that its balance stays.
+set clock_slew_limit [expr {[info exists ::env(ECO_CLOCK_SLEW)] ? $::env(ECO_CLOCK_SLEW) : 80.0}]
+set strong [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+set upsized 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver ""
+  set worst 0.0
+  set leaf 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+      continue
+    }
+    if {[[$iterm getMTerm] getName] eq "CLK" && [string match SDF* [[[$iterm getInst] getMaster] getName]]} {
+      set leaf 1
+    }
+    set pin [get_pins [string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]]
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  if {$driver eq "" || !$leaf || $worst <= $clock_slew_limit} {
+    continue
+  }
+  set name [[$driver getMaster] getName]
+  if {![string match BUF* $name] || $name eq [$strong getName]} {
+    continue
+  }
+  utl::info FLW 972 [format "%s: %.1f ps at SS, %s becomes %s" [$net getName] $worst $name [$strong getName]]
+  $driver swapMaster $strong
+  incr upsized
+}
+utl::info FLW 973 "$upsized clock leaf drivers upsized"
+
+# HOLD
+# repair_design is left out: on a routed database it falls back to wire load models (EST-0027),
+# and its buffers on the port nets were legalized up to 147 um away in a trial on run top-04.
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 0 -verbose
+
+eco_report "after repair, before routing"
+
+detailed_placement
+foreach inst $locked {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# Nets of new, resized or moved cells are routed again.
+set reroute {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set reroute [$net getName] $net
+      }
+    }
+  }
+}
+# The router can stop on a pin of an untouched net that has lost its access point (DRT-1231).
+# Such pins are listed one a line in ECO_REROUTE_PINS, and their nets are routed again too.
+if {[info exists ::env(ECO_REROUTE_PINS)] && [file exists $::env(ECO_REROUTE_PINS)]} {
+  set pins_in [open $::env(ECO_REROUTE_PINS) r]
+  foreach pin_name [split [string trim [read $pins_in]] "\n"] {
+    set split_at [string last "/" $pin_name]
+    set inst [$block findInst [string range $pin_name 0 [expr {$split_at - 1}]]]
+    if {$inst eq "NULL"} {
+      utl::error FLW 962 "No instance for pin $pin_name"
+    }
+    set net [[$inst findITerm [string range $pin_name [expr {$split_at + 1}] end]] getNet]
+    dict set reroute [$net getName] $net
+  }
+  close $pins_in
+}
+foreach net [dict values $reroute] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+utl::info FLW 974 "[dict size $reroute] nets routed again"
+global_route -end_incremental
+
+detailed_route -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -verbose 1
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+
+write_db $::env(RESULTS_DIR)/5_route.odb

@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
-# Both levels from a clean work area to GDS, the sign-off command on each, then the own scripts.
+# Both levels to GDS, the sign-off command on each, then the own scripts. In an empty work area
+# every stage runs; in one that a run before left, only stages whose inputs' content changed.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -26,7 +27,7 @@ summary() {
   for name in "${failures[@]}"; do
     echo "failed: $name"
   done
-  echo "$passed passed, $failed failed"
+  echo "$passed passed, $failed failed, $skipped stages not run again"
   [ "$failed" -eq 0 ]
 }
 
@@ -38,17 +39,78 @@ verdict() {
   grep -q "^SIGNOFF PASS" "$log"
 }
 
-mkdir -p build/signoff-logs
+mkdir -p build/signoff-logs build/stamps
+
+# STAGES BY CONTENT
+# A stage runs again only when the content of what it reads has changed, not its date: its stamp is
+# a hash of the stamp of the stage before and of its own input files. Once a stage of a level runs,
+# every later stage of that level runs too, and a tile that was built again builds the top again.
+# A stage whose output is missing runs whatever its stamp says.
+hash_of() {
+  local previous="$1"
+  shift
+  { echo "$previous"; find "$@" -type f 2>/dev/null | LC_ALL=C sort | xargs -r sha256sum; } |
+    sha256sum | cut -d' ' -f1
+}
+
+forced=0
+skipped=0
+staged() {
+  local name="$1" hash="$2" output="$3"
+  shift 3
+  local stamp="build/stamps/$name"
+  if [ "$forced" -eq 0 ] && [ -f "$stamp" ] && [ "$(cat "$stamp")" = "$hash" ] && [ -e "$output" ]; then
+    echo "==== $name: its inputs are unchanged since it last ran, so it is not run again"
+    skipped=$((skipped + 1))
+    return 0
+  fi
+  forced=1
+  rm -f "$stamp"
+  step "$name" "$@" || return 1
+  echo "$hash" > "$stamp"
+}
+
+TILE_RESULTS=build/tile/results/asap7/sdm_tile/base
+TOP_RESULTS=build/top/results/asap7/gabbro_sdm/base
 
 # TILE
-for stage in clean synth floorplan place cts route eco finish gds; do
-  step tile-$stage make tile-$stage || { summary; exit 1; }
+hash=$(hash_of "" design.json rtl flow/tile flow/common flow/flow.mk)
+for stage in synth floorplan place cts route eco finish gds; do
+  case $stage in
+    synth) output=$TILE_RESULTS/1_synth.odb ;;
+    floorplan) output=$TILE_RESULTS/2_floorplan.odb ;;
+    place) output=$TILE_RESULTS/3_place.odb ;;
+    cts) output=$TILE_RESULTS/4_cts.odb ;;
+    route | eco) output=$TILE_RESULTS/5_route.odb ;;
+    finish) output=$TILE_RESULTS/6_final.odb ;;
+    gds) output=$TILE_RESULTS/6_final.gds ;;
+  esac
+  hash=$(hash_of "$hash-$stage")
+  staged tile-$stage "$hash" "$output" make tile-$stage || { summary; exit 1; }
 done
 step tile-signoff verdict build/signoff-logs/sdm_tile.log signoff run signoff/sdm_tile.toml
 
 # TOP
-for stage in clean tile-views synth floorplan place cts route eco finish gds; do
-  step top-$stage make top-$stage || { summary; exit 1; }
+# Its inputs by stage: each stage's hash also carries every earlier one, the tile's included.
+for stage in tile-views synth floorplan place cts route eco finish gds; do
+  case $stage in
+    tile-views) files="flow/common/views.tcl flow/top.mk"; output=build/top/tile_views/sdm_tile_slow.lib ;;
+    synth) files="flow/top/config.mk flow/top/synth_keep.tcl flow/top/gabbro_sdm_flow.sdc flow/top/gabbro_sdm.sdc"
+      output=$TOP_RESULTS/1_synth.odb ;;
+    floorplan) files="flow/top/floorplan.tcl flow/top/pdn.tcl flow/top/scan_flops.tcl flow/common/scan_swap.tcl"
+      output=$TOP_RESULTS/2_floorplan.odb ;;
+    place) files="flow/common/scan_stitch.tcl flow/common/post_place.tcl"; output=$TOP_RESULTS/3_place.odb ;;
+    cts) files="flow/top/pre_cts.tcl flow/top/post_cts.tcl flow/top/clock_balance.tcl flow/common/pre_cts.tcl
+      flow/common/post_cts.tcl"; output=$TOP_RESULTS/4_cts.odb ;;
+    route) files=""; output=$TOP_RESULTS/5_route.odb ;;
+    eco) files="flow/top/eco.tcl flow/top/eco_extract.tcl flow/common/scan_out_buffers.tcl"
+      output=$TOP_RESULTS/5_4_eco.spef ;;
+    finish) files="flow/top/layer_rc.tcl"; output=$TOP_RESULTS/6_final.odb ;;
+    gds) files=""; output=$TOP_RESULTS/6_final.gds ;;
+  esac
+  # shellcheck disable=SC2086
+  hash=$(hash_of "$hash-$stage" $files)
+  staged top-$stage "$hash" "$output" make top-$stage || { summary; exit 1; }
 done
 step top-signoff verdict build/signoff-logs/gabbro_sdm.log signoff run signoff/gabbro_sdm.toml
 

@@ -210,11 +210,20 @@ meet every 2.16 um.
 Placement blockages cover both tile rows from edge to edge, including the
 channels. The register files have a 2 um halo all round.
 
+Routing obstructions on M1 to M6 cover the channels and the west and east
+margins of both tile rows, from the tiles' outer edge to the spine. The tiles
+obstruct M1 to M6 themselves, so every wire between the north or south edge and
+the spine runs on M7. The strip between the die edge and the tiles stays open,
+so that a pin that stands on an M7 strap's track can jog on M6. In run top-04,
+without the obstructions and with the pins on M5, the router took the north
+and south nets down the channels on M3 (148 um, 36 ohm/um at the minimum
+width), and 193 pins broke the 320 ps slew limit, worst 571 ps.
+
 Pins
 ~~~~
 
 Pins are placed by the floorplan script, each bus in bit order, on M4 on the
-west and east edges and on M5 on the north and south edges.
+west and east edges and on M7 on the north and south edges.
 
 =============================================== ====== ===============================
 pins                                            edge   range (um)
@@ -223,14 +232,15 @@ pins                                            edge   range (um)
 ``llr_valid``, ``llr_data``                     east   y = 148.99 to 245.21 (spine)
 ``guard_n_in``, ``guard_n_out``                 north  x = 4.16 to 114.91 (west column)
 ``guard_s_in``, ``guard_s_out``                 south  x = 4.16 to 114.91 (west column)
-clocks, resets, ``cfg_*``, ``fb_*``             north  x = 237.72 to 250.72 (middle)
-``scan_en``, ``test_mode``, ``scan_in``,        south  x = 237.72 to 250.72 (middle)
+clocks, resets, ``cfg_*``, ``fb_*``             north  x = 235.22 to 253.22 (middle)
+``scan_en``, ``test_mode``, ``scan_in``,        south  x = 235.22 to 253.22 (middle)
 ``scan_out``
 =============================================== ====== ===============================
 
-The guard wires cross the west tiles on M7, which the tiles leave free. The
-13 um bands at the middle are wider than the 8.37 um channel, so a few wires
-jog sideways in the margin above or below the tiles.
+The guard wires cross the west tiles on M7, which the tiles leave free, and
+the middle bands cross the middle channel and the tiles beside it, also on M7.
+On M7 two tracks apart (0.128 um), the 116 pins of the north band need 15 um,
+so the bands are 18 um wide.
 
 Power grid
 ~~~~~~~~~~
@@ -241,15 +251,25 @@ layer        width   pitch    direction purpose
 M1, M2       0.018   0.54     rows      cell rails in the spine
 M5           0.12    5.4      vertical  spine straps
 M6           0.288   5.4      horizontal spine straps
-M7           0.544   10.8     vertical  joins the tiles' M6 supply pins
+M7           0.544   5.4      vertical  joins the tiles' M6 supply pins
 M8           2.0     10.0     horizontal
 M9           2.0     10.0     vertical  bump landing
 ============ ======= ======== ========= ======================================
 
 Pitches are for one net, and VDD and VSS alternate. Bumps alternate VDD and
 VSS on a 50 um pitch over the whole die, and at a 10 um pitch each bump lands
-on at least one strap of its own net. The register files' supply pins are M4
-bars across their width, reached by M5 straps of their own at a 1.2 um pitch.
+on at least one strap of its own net. For the drop analysis each bump feeds
+its net's M9 straps along the 16 um of its pad, as eight 2 um squares a strap
+(scripts/power_sources.py writes signoff/gabbro_sdm.power.toml).
+
+The register files' supply pins are M4 bars across their width (0.096 um
+wide, about 30 ohm end to end), and each file draws about 4.2 mW on the
+workload in sign-off's power analysis. Each has a grid of its own over it and
+its 2 um halo: M5 straps (0.12 um) every 0.6 um for each net across the bars,
+M6 straps (0.288 um) every 1.08 um across those, and vias from M4 up to the
+core's M7. In run top-04, with M5 straps every 1.2 um, the core's M6 every
+5.4 um and M7 every 10.8 um, the drop peaked at 3.40% at the register files
+(runs/top_ir_map.png).
 
 The default V6 and V8 arrays break the cut spacing rules, so the M6 to M7
 connections use a cut pitch of 0.078 um and the M8 to M9 connections one of
@@ -281,3 +301,23 @@ Flow settings
   and the SDC's crossing exceptions would otherwise lose the synchronizer and
   FIFO flops that they name.
 - The floorplan script fixes every macro, so the macro placer is not run.
+- The register files' clock pins leave the tree before it is built and join a
+  leaf of the estimator's gated branch after it, beside the nearest flop on the
+  same clock.
+- After the tree, each gated branch of ``clk_dsp`` that is early against the
+  latest branch gets a chain of ``BUFx4`` ahead of its gate's clock pin
+  (flow/top/clock_balance.tcl), until its mean arrival lies within 8 ps of
+  that target, or within half a buffer's measured delay. Only delay is added.
+  In run top-04 the branch means ran from 617 ps (LLR gate) to 690 ps
+  (ungated registers) at SS, and sign-off's port skew failed at 580 registers.
+- Routing runs with 12 threads, and global routing may end with a few
+  overflows (``-allow_congestion``): with the tile rows' channels closed on M1 to
+  M6, some guard nets over the west column found no horizontal layer there,
+  and the detailed router takes them to the spine.
+- A routed ECO stage (``make top-eco``) extracts the routed parasitics in a
+  session of its own (extraction drops the router's patches from the database
+  in memory), then, with them read at both corners, buffers scan outputs that
+  lack a port buffer, gives clock leaf drivers whose register pins see more
+  than 80 ps at SS the strongest tree buffer, repairs setup and then hold, and
+  routes only the nets of new, resized or moved cells again. Unchanged cells
+  are locked around legalization.

@@ -70,11 +70,19 @@ top-cts: | $(TOP_RESULTS)/3_place.odb
 	$(TOP_ORFS) do-cts
 
 top-route: | $(TOP_RESULTS)/4_cts.odb
-	$(TOP_ORFS) do-route NUM_CORES=8
+	$(TOP_ORFS) do-route NUM_CORES=12
 
 top-eco: | $(TOP_RESULTS)/5_route.odb
 	$(TOP_ORFS) run RUN_SCRIPT=flow/top/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
-	$(TOP_ORFS) run RUN_SCRIPT=flow/top/eco.tcl RUN_LOG_NAME_STEM=5_4_eco NUM_CORES=8
+	rm -f $(TOP_RESULTS)/5_4_eco_reroute.txt
+	for try in 1 2 3 4; do \
+	  $(TOP_ORFS) run RUN_SCRIPT=flow/top/eco.tcl RUN_LOG_NAME_STEM=5_4_eco NUM_CORES=8 \
+	    ECO_REROUTE_PINS=$(abspath $(TOP_RESULTS))/5_4_eco_reroute.txt && exit 0; \
+	  pin=$$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' \
+	    $(TOP_WORK)/logs/asap7/gabbro_sdm/base/5_4_eco.log | tail -1); \
+	  [ -n "$$pin" ] || exit 1; \
+	  echo "$$pin" >> $(TOP_RESULTS)/5_4_eco_reroute.txt; \
+	done; exit 1
 
 top-finish: | $(TOP_RESULTS)/5_route.odb
 	$(TOP_ORFS) do-finish

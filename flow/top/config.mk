@@ -94,3 +94,10 @@ export HOLD_SLACK_MARGIN = 10
 
 # FINAL REPORT
 export PRE_FINAL_REPORT_TCL = flow/top/layer_rc.tcl
+
+# GLOBAL ROUTE
+# With the tile rows' channels closed on M1 to M6, a few guard nets over the west column found no
+# horizontal layer there, and global routing ended with 7 overflows on M6 in the first channel
+# (run top-05). Global routing then goes on (-allow_congestion), and the detailed router, which
+# keeps to the obstructions, takes them to the spine.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion

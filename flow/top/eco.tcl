@@ -2,9 +2,10 @@
 # On the routed database, with the routed wires' own parasitics at each corner: scan outputs that
 # still lack a port buffer get one, clock leaves whose slew is high get a stronger driver, and
 # hold misses that the detailed route left are repaired. Unchanged cells are locked around
-# legalization, so only new and resized cells move, and only their nets are routed again.
+# legalization, so only new and resized cells move, and only their nets are routed again. It starts
+# from the routed and filled database (5_3_fillcell.odb) and writes 5_route.odb, so it can run again.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route.odb 5_route.sdc
+load_design 5_3_fillcell.odb 5_route.sdc
 source flow/common/scan_out_buffers.tcl
 set block [ord::get_db_block]
 
@@ -89,7 +90,10 @@ foreach net [$block getNets] {
 }
 utl::info FLW 973 "$upsized clock leaf drivers upsized"
 
-# HOLD
+# SETUP, THEN HOLD
+# Setup paths that the route left short are sized and buffered on the routed parasitics first.
+repair_timing -setup -setup_margin 0 -verbose
+
 # repair_design is left out: on a routed database it falls back to wire load models (EST-0027),
 # and its buffers on the port nets were legalized up to 147 um away in a trial on run top-04.
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 0 -verbose
@@ -116,8 +120,57 @@ foreach inst [$block getInsts] {
     }
   }
 }
-# The router can stop on a pin of an untouched net that has lost its access point (DRT-1231).
-# Such pins are listed one a line in ECO_REROUTE_PINS, and their nets are routed again too.
+# A new or resized cell can take the access point of a neighbour's pin, and the router then stops
+# on a net that was not touched (DRT-1231, seen in a trial on run top-04). So the nets of every cell
+# within a micron of a changed one are routed again too.
+set changed_boxes {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+    lappend changed_boxes [$inst getBBox]
+  }
+}
+set reach [expr {[$block getDbUnitsPerMicron]}]
+set bucket_size [expr {5 * [$block getDbUnitsPerMicron]}]
+set buckets {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  dict lappend buckets "[expr {[$box xMin] / $bucket_size}],[expr {[$box yMin] / $bucket_size}]" $inst
+}
+set neighbours 0
+foreach box $changed_boxes {
+  set x0 [expr {[$box xMin] - $reach}]
+  set y0 [expr {[$box yMin] - $reach}]
+  set x1 [expr {[$box xMax] + $reach}]
+  set y1 [expr {[$box yMax] + $reach}]
+  for {set bx [expr {$x0 / $bucket_size - 1}]} {$bx <= $x1 / $bucket_size} {incr bx} {
+    for {set by [expr {$y0 / $bucket_size - 1}]} {$by <= $y1 / $bucket_size} {incr by} {
+      if {![dict exists $buckets "$bx,$by"]} {
+        continue
+      }
+      foreach other [dict get $buckets "$bx,$by"] {
+        set obox [$other getBBox]
+        if {[$obox xMax] < $x0 || [$obox xMin] > $x1 || [$obox yMax] < $y0 || [$obox yMin] > $y1} {
+          continue
+        }
+        foreach iterm [$other getITerms] {
+          set net [$iterm getNet]
+          if {$net ne "NULL" && ![$net isSpecial] && ![dict exists $reroute [$net getName]]} {
+            dict set reroute [$net getName] $net
+            incr neighbours
+          }
+        }
+      }
+    }
+  }
+}
+utl::info FLW 975 "$neighbours nets of neighbouring cells routed again"
+
+# Pins on which an earlier try stopped are listed one a line in ECO_REROUTE_PINS, and their nets
+# are routed again too.
 if {[info exists ::env(ECO_REROUTE_PINS)] && [file exists $::env(ECO_REROUTE_PINS)]} {
   set pins_in [open $::env(ECO_REROUTE_PINS) r]
   foreach pin_name [split [string trim [read $pins_in]] "\n"] {
@@ -140,6 +193,8 @@ foreach net [dict values $reroute] {
 utl::info FLW 974 "[dict size $reroute] nets routed again"
 global_route -end_incremental
 
+# If the router still stops on a pin without access, flow/top.mk adds the pin to ECO_REROUTE_PINS
+# and runs the stage again; 5_route.odb is written only at the end.
 detailed_route -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -verbose 1
 filler_placement $::env(FILL_CELLS)
 global_connect

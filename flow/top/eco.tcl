@@ -121,53 +121,9 @@ foreach inst [$block getInsts] {
   }
 }
 # A new or resized cell can take the access point of a neighbour's pin, and the router then stops
-# on a net that was not touched (DRT-1231, seen in a trial on run top-04). So the nets of every cell
-# within a micron of a changed one are routed again too.
-set changed_boxes {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
-    lappend changed_boxes [$inst getBBox]
-  }
-}
-set reach [expr {[$block getDbUnitsPerMicron]}]
-set bucket_size [expr {5 * [$block getDbUnitsPerMicron]}]
-set buckets {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    continue
-  }
-  set box [$inst getBBox]
-  dict lappend buckets "[expr {[$box xMin] / $bucket_size}],[expr {[$box yMin] / $bucket_size}]" $inst
-}
-set neighbours 0
-foreach box $changed_boxes {
-  set x0 [expr {[$box xMin] - $reach}]
-  set y0 [expr {[$box yMin] - $reach}]
-  set x1 [expr {[$box xMax] + $reach}]
-  set y1 [expr {[$box yMax] + $reach}]
-  for {set bx [expr {$x0 / $bucket_size - 1}]} {$bx <= $x1 / $bucket_size} {incr bx} {
-    for {set by [expr {$y0 / $bucket_size - 1}]} {$by <= $y1 / $bucket_size} {incr by} {
-      if {![dict exists $buckets "$bx,$by"]} {
-        continue
-      }
-      foreach other [dict get $buckets "$bx,$by"] {
-        set obox [$other getBBox]
-        if {[$obox xMax] < $x0 || [$obox xMin] > $x1 || [$obox yMax] < $y0 || [$obox yMin] > $y1} {
-          continue
-        }
-        foreach iterm [$other getITerms] {
-          set net [$iterm getNet]
-          if {$net ne "NULL" && ![$net isSpecial] && ![dict exists $reroute [$net getName]]} {
-            dict set reroute [$net getName] $net
-            incr neighbours
-          }
-        }
-      }
-    }
-  }
-}
-utl::info FLW 975 "$neighbours nets of neighbouring cells routed again"
+# on a net that was not touched (DRT-1231). Rerouting the nets of every cell within a micron of a
+# changed one (11,000 nets in a trial on run top-04) did not prevent it there and slowed the route,
+# so only the pins on which a try stopped are added.
 
 # Pins on which an earlier try stopped are listed one a line in ECO_REROUTE_PINS, and their nets
 # are routed again too.

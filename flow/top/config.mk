@@ -98,6 +98,7 @@ export PRE_FINAL_REPORT_TCL = flow/top/layer_rc.tcl
 # GLOBAL ROUTE
 # With the tile rows' channels closed on M1 to M6, a few guard nets over the west column found no
 # horizontal layer there, and global routing ended with 7 overflows on M6 in the first channel
-# (run top-05). Global routing then goes on (-allow_congestion), and the detailed router, which
-# keeps to the obstructions, takes them to the spine.
+# (run top-05). Before global routing M6 opens again in the channels (flow/top/pre_grt.tcl), and
+# global routing goes on past any overflow that is left (-allow_congestion).
+export PRE_GLOBAL_ROUTE_TCL = flow/top/pre_grt.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion

@@ -17,13 +17,21 @@ hardened tile `sdm_tile`.
 
 Not signed off. The tile is routed to GDS and its sign-off run says SIGNOFF
 PASS (run tile-04, after a scan output buffer ECO on the routed tile). The top
-is routed to GDS with no router or deck violation and has a whole sign-off
-run in both modes (run top-04), which fails six checks. Two of them were
+of record is run top-04: routed to GDS with no router or deck violation, with
+a whole sign-off run in both modes that fails six checks. Two of them were
 configuration and pass in a partial run since (crossings, and setup in
 functional mode). Every open item stands in signoff/pending with its figure.
 Each figure names the run that made it (runs/README.md has the run table and
-the records). The runs come from the flow of commit 36a3220 for the tile and
-the top's databases of runs top-03 and top-04.
+the records). The table's figures come from the flow of commit 36a3220 for
+the tile and the top's databases of runs top-03 and top-04.
+
+Run top-05 rebuilds the top from its floorplan for the open items of top-04
+(runs/top-05-floorplan-for-signoff-items.rst): north and south pins on M7
+with the channels closed below it, a denser grid over the register files and
+on M7, the bumps fed along their pads, gated clock branches balanced after
+the tree, and a routed ECO stage for hold, clock leaves and scan outputs. It
+is in global routing; its placement and tree left setup misses of -74 ps and
+-153 ps on the squares of the guard samples, which top-04 did not have.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -55,12 +63,12 @@ the top's databases of runs top-03 and top-04.
 The static drop maps from the sign-off runs' voltage files are
 runs/tile_ir_map.png and runs/top_ir_map.png.
 
-The open items of the top need its floorplan again: the north and south
-ports' nets run 148 um of M3 up channels without rows, the tile's views
-changed after the top was built, the drop sits on the register files' supply
-pins, and the spine's port registers sit late on the tree. `make signoff` has
-not been run in one piece from a clean checkout. Its stages were run one by
-one here.
+`make signoff` now runs a stage again only when its inputs' content has
+changed (each stage's stamp hashes the stage before and its own files). It
+has not yet run in one piece: a run from an empty work area in a fresh
+checkout of commit aaaf798 passed the tile's synthesis, floorplan, placement
+and clock tree in 23 minutes and was stopped in the tile's routing, to keep
+the memory for the top's detailed route.
 
 The RTL is frozen (specification, RTL freeze) with both outlines: the tile at
 114.75 x 142.83 um and the top at 488.43 x 394.20 um.
@@ -100,11 +108,13 @@ supply connections), and ends with a line `N passed, N failed`.
 
     make signoff
 
-rebuilds both levels from a clean work area to GDS (tile, its views one
-corner a session, then the top), runs `signoff run` on each and then the own
-scripts: floorplan rules, scan shift simulation through every chain
-(`make scan-sim`), the four-state reset simulation (`make reset-sim`) and the
-post-layout reports. It ends with `N passed, N failed`.
+builds both levels to GDS (tile, its views one corner a session, then the
+top), runs `signoff run` on each and then the own scripts. In an empty work
+area every stage runs; in one that an earlier run left, a stage runs again
+only when the content of what it reads has changed, and then every later
+stage of its level and the top with it. The own scripts are floorplan
+rules, scan shift simulation through every chain (`make scan-sim`), the
+four-state reset simulation (`make reset-sim`) and the post-layout reports. It ends with `N passed, N failed`.
 
 `make handoff` collects the views for chip integration in build/handoff
 (integration notes, hand-off views). It has not been run yet.

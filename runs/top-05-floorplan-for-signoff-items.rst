@@ -5,8 +5,8 @@ Run top-05 rebuilds the top from its floorplan, from the synthesized netlist
 of top-04 and the tile's views written after the tile's scan output ECO
 (run tile-04). It is the flow of commit d43db79 and later (floorplan,
 grid and tree hooks of commit f2801b3; the hook that opens M6 before global
-routing came in during the run). It has not reached detailed routing at the
-time of this record; the top of record is still top-04.
+routing came in during the run). It is in detailed routing at the time of this
+record; the top of record is still top-04.
 
 What changed, and the figure of top-04 that called for it:
 
@@ -55,7 +55,11 @@ in one session:
   added 280 buffers on 97 nets, and the incremental route after it stopped
   with ``GRT-0232`` (45 minutes).
 - Third try: M6 open again in the channels before global routing
-  (flow/top/pre_grt.tcl). Running at the time of this record.
+  (flow/top/pre_grt.tcl). 0 overflows (M6 usage 5.35%, M7 5.81%). Repair
+  after it (47 minutes for the step): 108 buffers on 60 slew misses, setup
+  still -147.1 ps at nine endpoints, all guard squares (TNS -1,088 ps), and
+  1,051 hold buffers to +10 ps. Detailed routing started at 19:37 on 12
+  threads; its first pass stood at 7,196 markers halfway.
 
 The ECO stage was tried on the routed database of top-04 (a copy), four
 times:

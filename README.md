@@ -30,8 +30,10 @@ Run top-05 rebuilds the top from its floorplan for the open items of top-04
 with the channels closed below it, a denser grid over the register files and
 on M7, the bumps fed along their pads, gated clock branches balanced after
 the tree, and a routed ECO stage for hold, clock leaves and scan outputs. It
-is in global routing; its placement and tree left setup misses of -74 ps and
--153 ps on the squares of the guard samples, which top-04 did not have.
+is in detailed routing, with no global-route overflow. Its placement left
+setup misses on the squares of the guard samples that top-04 did not have
+(-147 ps at nine endpoints after the repair at global route): the guard
+input registers came out far from the pattern unit.
 
 | target | limit | measured | run |
 |---|---|---|---|

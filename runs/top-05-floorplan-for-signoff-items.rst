@@ -5,8 +5,8 @@ Run top-05 rebuilds the top from its floorplan, from the synthesized netlist
 of top-04 and the tile's views written after the tile's scan output ECO
 (run tile-04). It is the flow of commit d43db79 and later (floorplan,
 grid and tree hooks of commit f2801b3; the hook that opens M6 before global
-routing came in during the run). It is in detailed routing at the time of this
-record; the top of record is still top-04.
+routing came in during the run). Its detailed route did not converge and was
+stopped; the top of record is still top-04.
 
 What changed, and the figure of top-04 that called for it:
 
@@ -58,8 +58,30 @@ in one session:
   (flow/top/pre_grt.tcl). 0 overflows (M6 usage 5.35%, M7 5.81%). Repair
   after it (47 minutes for the step): 108 buffers on 60 slew misses, setup
   still -147.1 ps at nine endpoints, all guard squares (TNS -1,088 ps), and
-  1,051 hold buffers to +10 ps. Detailed routing started at 19:37 on 12
-  threads; its first pass stood at 7,196 markers halfway.
+  1,051 hold buffers to +10 ps.
+- Detailed routing on 12 threads (peak 21.3 GB): markers after each pass
+  18,175, 2,402, 1,530, 182, 150, 148, 135, 134, 133, 126, then 116, 116,
+  113, 113. After 101 minutes it was stopped as not converging.
+
+The markers left sit at the register files, x = 200 to 260 um, y = 180 to
+200 um (the router's report after pass 10)::
+
+  count  x     y    layer
+     33  200   180  M6
+     30  220   180  M6
+     20  240   180  M6
+      6  200   180  V6
+      5  200   180  M5
+      4  220   180  V6
+      4  200   180  M7
+      2  100   380  M6     (the only group away from the register files)
+
+By kind after pass 10: M6 metal spacing 45 and shorts 37, V6 and V5 cut
+spacing 16, end-of-line markers 17, M7 shorts 4. The dense grid over the
+register files and their 2 um halo (M6 every 1.08 um, M5 every 0.6 um)
+leaves the signal wires around and into the files too few M6 tracks. The
+next run keeps the dense straps to the files' own outline and gives them a
+coarser M6, so that the grid and the signals share M6 there.
 
 The ECO stage was tried on the routed database of top-04 (a copy), four
 times:

@@ -29,8 +29,10 @@ Run top-05 rebuilds the top from its floorplan for the open items of top-04
 (runs/top-05-floorplan-for-signoff-items.rst): north and south pins on M7
 with the channels closed below it, a denser grid over the register files and
 on M7, the bumps fed along their pads, gated clock branches balanced after
-the tree, and a routed ECO stage for hold, clock leaves and scan outputs. It
-is in detailed routing, with no global-route overflow. Its placement left
+the tree, and a routed ECO stage for hold, clock leaves and scan outputs. Its
+global route had no overflow, but its detailed route stalled at 113 markers,
+all but two at the register files, where the new dense grid leaves the
+signals too few M6 tracks, and was stopped. Its placement also left
 setup misses on the squares of the guard samples that top-04 did not have
 (-147 ps at nine endpoints after the repair at global route): the guard
 input registers came out far from the pattern unit.

@@ -34,8 +34,9 @@ global route had no overflow, but its detailed route stalled at 113 markers,
 all but two at the register files, where the new dense grid leaves the
 signals too few M6 tracks, and was stopped. Its placement also left
 setup misses on the squares of the guard samples that top-04 did not have
-(-147 ps at nine endpoints after the repair at global route): the guard
-input registers came out far from the pattern unit.
+(-147 ps at nine endpoints after the repair at global route): the worst
+path's launching register, guard_s_q[40], came out at the spine's edge, far
+from the pattern unit.
 
 | target | limit | measured | run |
 |---|---|---|---|

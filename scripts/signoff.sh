@@ -46,10 +46,12 @@ mkdir -p build/signoff-logs build/stamps
 # a hash of the stamp of the stage before and of its own input files. Once a stage of a level runs,
 # every later stage of that level runs too, and a tile that was built again builds the top again.
 # A stage whose output is missing runs whatever its stamp says.
+# A stage with no files of its own hashes only the stage before: find with no folder would list
+# the whole checkout, and any change to any file (a record, the README) ran every stage again.
 hash_of() {
   local previous="$1"
   shift
-  { echo "$previous"; find "$@" -type f 2>/dev/null | LC_ALL=C sort | xargs -r sha256sum; } |
+  { echo "$previous"; [ $# -eq 0 ] || find "$@" -type f 2>/dev/null | LC_ALL=C sort | xargs -r sha256sum; } |
     sha256sum | cut -d' ' -f1
 }
 

@@ -268,13 +268,17 @@ M1, M2       0.018   0.54     rows      cell rails in the spine
 M5           0.12    5.4      vertical  spine straps
 M6           0.288   5.4      horizontal spine straps
 M7           0.544   5.4      vertical  joins the tiles' M6 supply pins
-M8           2.0     10.0     horizontal
-M9           2.0     10.0     vertical  bump landing
+M8           2.0     6.0      horizontal
+M9           2.0     6.0      vertical  bump landing
 ============ ======= ======== ========= ======================================
 
 Pitches are for one net, and VDD and VSS alternate. Bumps alternate VDD and
-VSS on a 50 um pitch over the whole die, and at a 10 um pitch each bump lands
-on at least one strap of its own net. For the drop analysis each bump feeds
+VSS on a 50 um pitch over the whole die, and at a 6 um pitch each bump's pad
+covers two or three straps of its own net. M8 and M9 straps are at the deck's
+widest (2 um) and 1 um apart, the least spacing for straps that wide. At a
+10 um pitch, M8 and M9 held some 70% of the drop at the register files in an
+own trial on run top-06's database (with their resistance at 0.6 of its value,
+the drop there fell by 27%). For the drop analysis each bump feeds
 its net's M9 straps along the 16 um of its pad, as eight 2 um squares a strap
 (scripts/power_sources.py writes signoff/gabbro_sdm.power.toml).
 
@@ -348,10 +352,14 @@ Flow settings
   that target, or within half a buffer's measured delay. Only delay is added.
   In run top-04 the branch means ran from 617 ps (LLR gate) to 690 ps
   (ungated registers) at SS, and sign-off's port skew failed at 580 registers.
-- Routing runs with 12 threads, and global routing may end with a few
-  overflows (``-allow_congestion``): with the tile rows' channels closed on M1 to
-  M6, some guard nets over the west column found no horizontal layer there,
-  and the detailed router takes them to the spine.
+- Routing runs with 12 threads. Global routing takes no capacity off M7
+  (flow/top/grt_layers.tcl; the platform takes 25% off every layer), since
+  over the tiles M7 is the only layer, and the north guard pins stand up to
+  three to a gcell column. With 25% off, three guard nets found no M7 track
+  in their column and went over the north-west tile on M3 and M5 (748
+  overflows in a trial of this floorplan after run top-06); with M7 at full
+  capacity the same database routed with none. Global routing still runs with
+  ``-allow_congestion``, and its overflow is read in each run's record.
 - A routed ECO stage (``make top-eco``) extracts the routed parasitics in a
   session of its own (extraction drops the router's patches from the database
   in memory), then, with them read at both corners, buffers scan outputs that

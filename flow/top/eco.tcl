@@ -38,6 +38,7 @@ remove_fillers
 if {[info exists ::env(FASTROUTE_TCL)]} {
   source $::env(FASTROUTE_TCL)
 }
+source flow/top/grt_layers.tcl
 global_route -start_incremental
 
 set locked {}

@@ -6,8 +6,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
 # The M9 straps are the supply pins. M8 and M9 carry the bumps, which alternate VDD and VSS on a
-# 50 um pitch. At a 10 um pitch for each net, every bump lands on a strap of its own net wherever
-# it stands.
+# 50 um pitch. At a 6 um pitch for each net, every bump's 16 um pad covers two or three straps of
+# its own net wherever it stands.
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -16,8 +16,11 @@ add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offse
 # M7 on a 5.4 um pitch for each net: at 10.8 um, the drop in M7 between the register files and the
 # nearest M8 strap of their net was a third of the top's worst (run top-04).
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 2.0
-add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 3.0 -pitch 10.0 -offset 2.0
-add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 3.0 -pitch 10.0 -offset 2.0
+# M8 and M9 at the widest strap (2 um) and the least spacing between such straps (1 um), a 6 um pitch
+# for each net: at a 10 um pitch, M8 and M9 took some 70% of the drop at the register files in an
+# own trial on run top-06's database (M8 and M9 at 0.6 of their resistance: 27% less drop there).
+add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 2.0
+add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 2.0
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}

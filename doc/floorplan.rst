@@ -277,8 +277,9 @@ VSS on a 50 um pitch over the whole die, and at a 6 um pitch each bump's pad
 covers two or three straps of its own net. M8 and M9 straps are at the deck's
 widest (2 um) and 1 um apart, the least spacing for straps that wide. At a
 10 um pitch, M8 and M9 held some 70% of the drop at the register files in an
-own trial on run top-06's database (with their resistance at 0.6 of its value,
-the drop there fell by 27%). For the drop analysis each bump feeds
+own trial on run top-06's database, under the default switching activity
+rather than sign-off's load (with their resistance at 0.6 of its value, the
+drop there fell by 27%). For the drop analysis each bump feeds
 its net's M9 straps along the 16 um of its pad, as eight 2 um squares a strap
 (scripts/power_sources.py writes signoff/gabbro_sdm.power.toml).
 

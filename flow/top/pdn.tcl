@@ -18,7 +18,8 @@ add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offse
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 2.0
 # M8 and M9 at the widest strap (2 um) and the least spacing between such straps (1 um), a 6 um pitch
 # for each net: at a 10 um pitch, M8 and M9 took some 70% of the drop at the register files in an
-# own trial on run top-06's database (M8 and M9 at 0.6 of their resistance: 27% less drop there).
+# own trial on run top-06's database under the default switching activity, not sign-off's load
+# (M8 and M9 at 0.6 of their resistance: 27% less drop there).
 add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 2.0
 add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 2.0
 add_pdn_connect -grid top -layers {M1 M2}

@@ -93,6 +93,15 @@ foreach net [$block getNets] {
 utl::info FLW 973 "$upsized clock leaf drivers upsized"
 
 # SETUP, THEN HOLD
+# The nets that the repair changes get placement estimates, while every other net keeps its routed
+# parasitics: estimated from the incremental global route, a changed net of run top-07 had a route
+# to one of its 18 pins and the stage stopped (RSZ-0074). So the estimate comes first, and the
+# extracted parasitics are read over it again.
+estimate_parasitics -placement
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco.spef
+}
+eco_report "on the extracted parasitics read again"
 # Setup paths that the route left short are sized and buffered on the routed parasitics first.
 repair_timing -setup -setup_margin 0 -verbose
 

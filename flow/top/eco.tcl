@@ -39,7 +39,6 @@ if {[info exists ::env(FASTROUTE_TCL)]} {
   source $::env(FASTROUTE_TCL)
 }
 source flow/top/grt_layers.tcl
-global_route -start_incremental
 
 set locked {}
 foreach inst [$block getInsts] {
@@ -94,8 +93,10 @@ utl::info FLW 973 "$upsized clock leaf drivers upsized"
 
 # SETUP, THEN HOLD
 # The nets that the repair changes get placement estimates, while every other net keeps its routed
-# parasitics: estimated from the incremental global route, a changed net of run top-07 had a route
-# to one of its 18 pins and the stage stopped (RSZ-0074). So the estimate comes first, and the
+# parasitics. With the incremental global route started before the repair, the repair estimated
+# changed nets from it, and a net of run top-07 had a route to one of its 18 pins there: the stage
+# stopped (RSZ-0074) twice, the second time with the placement estimate made first. So the
+# incremental global route starts after the repair (below), the estimate comes first, and the
 # extracted parasitics are read over it again.
 estimate_parasitics -placement
 foreach corner {slow fast} {
@@ -110,6 +111,11 @@ repair_timing -setup -setup_margin 0 -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 0 -verbose
 
 eco_report "after repair, before routing"
+
+# The incremental global route starts here, after the repair. It takes the routes of the nets that
+# existed from their guides; the nets that the repair made or changed are marked for routing below,
+# by taking one of their pins off and on again, which the global router records as a change.
+global_route -start_incremental
 
 # Resized and upsized cells grew in place over their locked neighbours (seven overlaps stopped run
 # top-06's ECO at check_placement, DPL-0033), so they are legalized with the new cells.
@@ -167,6 +173,11 @@ foreach net [dict values $reroute] {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
+  }
+  set iterm [lindex [$net getITerms] 0]
+  if {$iterm ne ""} {
+    $iterm disconnect
+    $iterm connect $net
   }
 }
 utl::info FLW 974 "[dict size $reroute] nets routed again"

@@ -39,6 +39,7 @@ if {[info exists ::env(FASTROUTE_TCL)]} {
   source $::env(FASTROUTE_TCL)
 }
 source flow/top/grt_layers.tcl
+global_route -start_incremental
 
 set locked {}
 foreach inst [$block getInsts] {
@@ -91,18 +92,27 @@ foreach net [$block getNets] {
 }
 utl::info FLW 973 "$upsized clock leaf drivers upsized"
 
-# SETUP, THEN HOLD
-# The nets that the repair changes get placement estimates, while every other net keeps its routed
-# parasitics. With the incremental global route started before the repair, the repair estimated
-# changed nets from it, and a net of run top-07 had a route to one of its 18 pins there: the stage
-# stopped (RSZ-0074) twice, the second time with the placement estimate made first. So the
-# incremental global route starts after the repair (below), the estimate comes first, and the
-# extracted parasitics are read over it again.
-estimate_parasitics -placement
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco.spef
+# NETS LEFT AS ROUTED
+# The repair estimates each net that it changes from the incremental global route. In run top-07 the
+# global route of net18116 (a BUFx2 and 18 loads in the estimator) reached one of its pins, and the
+# setup repair stopped on it twice (RSZ-0074). Estimating changed nets from placement instead, with
+# the global route started after the repair, crashed the router's change tracking on the first
+# resized cell. So such nets, their drivers and their loads are left as they are.
+set held_nets [expr {[info exists ::env(ECO_HELD_NETS)] ? $::env(ECO_HELD_NETS) : {net18116}}]
+foreach name $held_nets {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    utl::info FLW 976 "Net $name to leave as routed is not in this database"
+    continue
+  }
+  set_dont_touch [get_nets $name]
+  foreach iterm [$net getITerms] {
+    set_dont_touch [get_cells [string map {\\ {}} [[$iterm getInst] getName]]]
+  }
+  utl::info FLW 977 "Net $name and its [llength [$net getITerms]] cells left as routed"
 }
-eco_report "on the extracted parasitics read again"
+
+# SETUP, THEN HOLD
 # Setup paths that the route left short are sized and buffered on the routed parasitics first.
 repair_timing -setup -setup_margin 0 -verbose
 
@@ -111,11 +121,6 @@ repair_timing -setup -setup_margin 0 -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 0 -verbose
 
 eco_report "after repair, before routing"
-
-# The incremental global route starts here, after the repair. It takes the routes of the nets that
-# existed from their guides; the nets that the repair made or changed are marked for routing below,
-# by taking one of their pins off and on again, which the global router records as a change.
-global_route -start_incremental
 
 # Resized and upsized cells grew in place over their locked neighbours (seven overlaps stopped run
 # top-06's ECO at check_placement, DPL-0033), so they are legalized with the new cells.
@@ -173,11 +178,6 @@ foreach net [dict values $reroute] {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
-  }
-  set iterm [lindex [$net getITerms] 0]
-  if {$iterm ne ""} {
-    $iterm disconnect
-    $iterm connect $net
   }
 }
 utl::info FLW 974 "[dict size $reroute] nets routed again"

@@ -92,33 +92,24 @@ foreach net [$block getNets] {
 }
 utl::info FLW 973 "$upsized clock leaf drivers upsized"
 
-# NETS LEFT AS ROUTED
+# SETUP, THEN HOLD
 # The repair estimates each net that it changes from the incremental global route. In run top-07 the
 # global route of net18116 (a BUFx2 and 18 loads in the estimator) reached one of its pins, and the
-# setup repair stopped on it twice (RSZ-0074). Estimating changed nets from placement instead, with
-# the global route started after the repair, crashed the router's change tracking on the first
-# resized cell. So such nets, their drivers and their loads are left as they are.
-set held_nets [expr {[info exists ::env(ECO_HELD_NETS)] ? $::env(ECO_HELD_NETS) : {net18116}}]
-foreach name $held_nets {
-  set net [$block findNet $name]
-  if {$net eq "NULL"} {
-    utl::info FLW 976 "Net $name to leave as routed is not in this database"
-    continue
+# setup repair stopped there three times at the same move (RSZ-0074), also with that net and its
+# cells set dont_touch; with the global route started after the repair instead, the router's change
+# tracking crashed on the first resized cell. So a repair that stops keeps the moves that it made,
+# the stop is reported as a warning with its message, and the stage goes on to legalize and route.
+proc eco_repair {what args} {
+  if {[catch {repair_timing {*}$args} message]} {
+    utl::warn FLW 976 "The $what repair stopped and keeps the moves made before: $message"
   }
-  set_dont_touch [get_nets $name]
-  foreach iterm [$net getITerms] {
-    set_dont_touch [get_cells [string map {\\ {}} [[$iterm getInst] getName]]]
-  }
-  utl::info FLW 977 "Net $name and its [llength [$net getITerms]] cells left as routed"
 }
-
-# SETUP, THEN HOLD
 # Setup paths that the route left short are sized and buffered on the routed parasitics first.
-repair_timing -setup -setup_margin 0 -verbose
+eco_repair setup -setup -setup_margin 0 -verbose
 
 # repair_design is left out: on a routed database it falls back to wire load models (EST-0027),
 # and its buffers on the port nets were legalized up to 147 um away in a trial on run top-04.
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 0 -verbose
+eco_repair hold -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 0 -verbose
 
 eco_report "after repair, before routing"
 

@@ -18,33 +18,25 @@ logic; drawn by flow/top/picture.py from its final DEF without nets and fill).
 
 ## Status
 
-Not signed off. The tile signs off (SIGNOFF PASS): run tile-05 rebuilt it
-from an empty work area inside `make signoff` and passed all 27 checks that
-apply to it. The top of record is now run top-06, from the same `make
-signoff` run: routed to GDS, with a whole sign-off run in both modes on its
-routed database before its ECO (the ECO stage stopped on a placement check
-and `make signoff` with it). Every failing item stands in signoff/pending
-with its figure, and each figure names its run (runs/README.md has the run
-table and the records). The table's top figures come from the flow of commit
-3ea9fa9 (run top-06) and the tile's from that of commit af30021 (run
-tile-05).
+Not signed off. The tile signs off (SIGNOFF PASS, 27 checks, run tile-05,
+again in each start of the `make signoff` run of top-07). The top of record is
+still run top-06 (the table below): run top-07, from the flow of commit
+1fa94ec, is routed clean (no overflow, 0 router markers after its ECO), but
+its sign-off run had not ended at this commit, so none of its sign-off
+figures stand here yet (runs/top-07-m7-capacity-and-bump-grid.rst has its
+flow figures). The table's top figures come from the flow of commit 3ea9fa9
+(run top-06) and the tile's from that of commit af30021 (run tile-05).
 
-What top-06 closed or improved against top-04: the macros check passes (the
-top is built on the tile's final views), the port-register skew passes (the
-gated branches are balanced after the tree), hold at the input ports went
-from -59.4 to -7.7 ps at SS, clock slew at TT from 186.8 to 113.6 ps, the
-static drop from 3.40% to 2.40%, the register files route clean (top-05
-stalled there), and the guard squares' setup miss of top-05 is gone (the
-north and south pins stand at the spine's edge during global placement).
-What it left open or made worse: 333 pins over the slew limit, worst
-998.9 ps, because global routing took the north and south nets down 1.08 um
-strips that the tile's abstract leaves open along its edges; 58 router
-markers and 7 shorts at the north edge, between pins and the ends of the M7
-VSS straps; setup -20.9 ps at the scan input of lane 0's tile. The floorplan
-now closes those strips and keeps the pins off the straps, but two trials of
-it at global routing still left 499 and 748 overflows on two or three guard
-nets over the north-west tile (runs/top-06-pins-at-spine-edge.rst), so the
-next run starts there.
+What top-07 changed: global routing takes no capacity off M7 (748 overflows
+over the north-west tile in a trial with 25% off, none with 0%), M8 and M9
+straps every 6 um for each net instead of 10, the tiles' open edges closed
+on M1 to M6, the north and south pins off the M7 straps, and an ECO that
+legalizes resized cells and goes on when a timing repair stops (its setup
+repair stopped on `RSZ-0074` at one net in every try). Its flow figures:
+setup -1.9 ps after global routing and -53.9 ps after the ECO on extracted
+parasitics (the guard input registers), hold +10.0 ps, and 558 slew misses
+on the guard nets before the ECO, which run 142 um over the west tiles on
+M7 and then along the spine's edge to loads west of their pins.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -78,14 +70,14 @@ The static drop maps from the sign-off runs' voltage files are
 runs/tile_ir_map.png (run tile-04) and runs/top_ir_map.png (run top-06).
 
 `make signoff` runs a stage again only when its inputs' content has changed
-(each stage's stamp hashes the stage before and its own files). It has not
-yet run in one piece. Its run from an empty work area at commit af30021
-built and signed off the tile (tile-05, 70 minutes) and took the top from
-synthesis through detailed routing (top-06), with the top's flow files of
-commit 3ea9fa9, committed before its top stages began; it then stopped at the
-top's ECO stage (a placement check after the ECO's resizing, now fixed).
-The own scripts after it were run by hand on top-06, all but the idle power
-ratio.
+(each stage's stamp hashes the stage before and its own files; until commit
+65a5e89 a stage without files of its own hashed the whole checkout). Its run
+for top-07 went on from the stamps of the run before: the tile's stages were not
+run again, its sign-off step was, and the top ran from its floorplan. It was
+started five times: once stopped by hand after the tile's routing check was
+killed for memory beside own trials, then three times stopped at the top's
+ECO (twice `RSZ-0074`, once a crash), each time with the ECO changed and
+committed before the next start.
 
 The RTL is frozen (specification, RTL freeze) with both outlines: the tile at
 114.75 x 142.83 um and the top at 488.43 x 394.20 um.

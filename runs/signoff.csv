@@ -5,12 +5,12 @@ gabbro_sdm,cell_area_um2,8813.51
 gabbro_sdm,core_area_um2,190637
 gabbro_sdm,die_area_um2,192539
 gabbro_sdm,excepted_endpoints,236
-gabbro_sdm,exceptions,14
-gabbro_sdm,hold_slack_ns,-0.059366
+gabbro_sdm,exceptions,16
+gabbro_sdm,hold_slack_ns,0.007118
 gabbro_sdm,max_delays_ns,0.909
 gabbro_sdm,period_ns,0.909
 gabbro_sdm,power_mw,186.407
-gabbro_sdm,setup_slack_ns,0.004674
+gabbro_sdm,setup_slack_ns,-0.05747
 gabbro_sdm,synth_cells,50866
 gabbro_sdm,timed_endpoints,47511
 gabbro_sdm,wire_length_um,674150

@@ -136,4 +136,82 @@ moves and goes on. In the fifth start the setup repair stopped there again
 +10.0 ps), 73 resized cells were legalized with the new ones, and 635 nets
 were routed again.
 
-RESULTS
+The ECO's route (635 nets): markers after each pass 1,285, 158, 114, 2,
+then 0. The finish and GDS stages followed without change.
+
+Sign-off run
+------------
+
+``signoff run signoff/gabbro_sdm.toml`` inside ``make signoff``, on the
+final database after the ECO, without ``--record``: SIGNOFF FAIL, 22 checks
+passed. routing, drc, lvs and ir failed only because nothing failed under
+their pending rows from top-06; those rows are removed.
+
+============================ ======================================== ==================================
+check                        top-07                                   top-06 (before its ECO)
+============================ ======================================== ==================================
+routing                      clean: 0 violations, shorts and opens    58 violations, 7 shorts
+drc                          0 markers in the judged rules (392 of    20 markers on M7
+                             1,960 windows)
+lvs                          clean                                    one short at the north edge
+ir                           1.42% VDD (9.92 mV, g_sram[0]), 1.53%    1.97%, 2.40%
+                             VSS (10.7 mV, g_sram[4]); passes
+slack                        setup -57.5 ps at SS (guard_n_in[14] to  setup -20.9 ps, hold -7.7 ps
+                             guard_n_q[14], 59 endpoints); output     at SS and -8.2 ps at FF
+                             setup -11.6 ps (guard_n_out[44], 4
+                             endpoints); hold passes, +7.1 ps
+electrical                   531 pins over 320 ps at SS (160 at TT,   333 pins, worst 998.9 ps
+                             121 at FF), worst 807.7 ps at the first
+                             buffer of guard_s_in[36]
+clocks                       clock slew 85.0 ps at TT on 15 pins,     113.6 ps on 16 pins
+                             worst update_product[2] in the
+                             estimator; port-register skew passes
+                             (24.1 ps against 45.5 ps)
+power on the workload        186.2 mW                                 185.7 mW
+record                       open: figures differ from top-04's       fails
+============================ ======================================== ==================================
+
+After the run, ``signoff run signoff/gabbro_sdm.toml --only
+slack,exceptions --record`` (its own output folder) wrote six of top-07's
+figures to runs/signoff.csv; the timed endpoints were not among them.
+
+The drop of top-07 is under the limit on both nets, against the estimate
+above that denser M8 and M9 alone would leave it at about 1.9%: the
+estimate scaled sheet resistances on top-06's grid and did not count the
+feed points that the denser M9 adds under each bump (1,504 against 960).
+
+What the open items show
+------------------------
+
+The guard nets cross the tiles on M7, where no buffer can stand (the tile
+rows are placement blockages), and then run along the spine's edge to their
+registers. The pin placer put the north guard pins at x = 79 to 113 um,
+at the east end of their band over the north-west tile, while the registers
+that they feed (moved to their loads' centre after global placement) stand
+further west: ``guard_n_in[23]`` reaches its first buffer at x = 26.5 um. The
+setup misses at the guard input registers and the slew misses are on these
+nets. The next run should keep each guard pin above its register, or the
+register under its pin, so that only the 142 um crossing of the tile stays.
+
+Own scripts
+-----------
+
+Run by ``make signoff`` after the sign-off runs (the top's drop map by hand
+with ``make ir-map IR_DESIGN=gabbro_sdm``, since the script's step draws the
+tile's):
+
+- Flat timing (both netlists, each level's sign-off parasitics): setup
+  -35.8 ps at SS over 62 endpoints (``guard_n_out[44]`` and the guard input
+  registers), +79.9 ps at FF; hold +9.2 ps at SS, -4.5 ps at FF over 22
+  endpoints (the sample input registers). FAIL.
+- clk_dsp across the hierarchy at SS: insertion 884.9 ps against 595 ps,
+  skew 154.9 ps against 100 ps; clk_fec 405.8 ps and 6.9 ps. FAIL.
+- Utilization and SLVT: tile 51.9%, SLVT 16.2% in the tile, 8.0% in the top,
+  15.3% over the block. PASS.
+- Idle against full-load power: 6.1 against 339.4 mW, 1.8%. PASS.
+- Scan shift through all 36 chains and the four-state reset simulation:
+  PASS. Tile floorplan rules: PASS.
+- Drop maps: runs/top_ir_map.png and runs/tile_ir_map.png.
+
+``make signoff`` ended ``10 passed, 3 failed, 14 stages not run again``
+(failed: the top's sign-off run, flat timing, the clock report).

@@ -13,30 +13,34 @@ hardened tile `sdm_tile`.
 
 ![routed top](runs/top_routed.png)
 
-The routed top of run top-06 (cell outlines by kind: tiles, register files, flops, buffers,
+The routed top of run top-07 (cell outlines by kind: tiles, register files, flops, buffers,
 logic; drawn by flow/top/picture.py from its final DEF without nets and fill).
 
 ## Status
 
 Not signed off. The tile signs off (SIGNOFF PASS, 27 checks, run tile-05,
-again in each start of the `make signoff` run of top-07). The top of record is
-still run top-06 (the table below): run top-07, from the flow of commit
-1fa94ec, is routed clean (no overflow, 0 router markers after its ECO), but
-its sign-off run had not ended at this commit, so none of its sign-off
-figures stand here yet (runs/top-07-m7-capacity-and-bump-grid.rst has its
-flow figures). The table's top figures come from the flow of commit 3ea9fa9
-(run top-06) and the tile's from that of commit af30021 (run tile-05).
+again in each start of the `make signoff` run of top-07). The top of record
+is now run top-07, from the flow of commit 1fa94ec, built and judged inside
+`make signoff`: its sign-off run gave SIGNOFF FAIL with 22 checks passed,
+where routing, drc, lvs and ir failed only on their stale pending rows (now
+removed): the route is clean, the deck and LVS find nothing, and the static
+drop is 1.42% on VDD and 1.53% on VSS against 1.6%. Open: setup -57.5 ps at
+SS on the guard input registers and -11.6 ps at four guard outputs, 531
+slew misses on the guard nets, clock slew 85.0 ps at TT on 15 pins, and the
+record. Every failing item stands in signoff/pending with its figure. The
+table's top figures come from run top-07 (commit 1fa94ec) and the tile's from
+run tile-05 (commit af30021).
 
-What top-07 changed: global routing takes no capacity off M7 (748 overflows
-over the north-west tile in a trial with 25% off, none with 0%), M8 and M9
-straps every 6 um for each net instead of 10, the tiles' open edges closed
-on M1 to M6, the north and south pins off the M7 straps, and an ECO that
-legalizes resized cells and goes on when a timing repair stops (its setup
-repair stopped on `RSZ-0074` at one net in every try). Its flow figures:
-setup -1.9 ps after global routing and -53.9 ps after the ECO on extracted
-parasitics (the guard input registers), hold +10.0 ps, and 558 slew misses
-on the guard nets before the ECO, which run 142 um over the west tiles on
-M7 and then along the spine's edge to loads west of their pins.
+What top-07 changed against top-06: global routing takes no capacity off M7
+(748 overflows over the north-west tile in a trial with 25% off, none with
+0%), M8 and M9 straps every 6 um for each net instead of 10, the tiles' open
+edges closed on M1 to M6, the north and south pins off the M7 straps, and an
+ECO that legalizes resized cells and goes on when a timing repair stops: its
+setup repair stopped on `RSZ-0074` at one net in every try, so setup is not
+repaired after routing (listed in signoff/pending). The guard nets cross the
+tiles on M7, where no buffer can stand, and then run along the spine's edge,
+since their pins stand east of the registers that they feed: that is where
+the open setup and slew items are (runs/top-07-m7-capacity-and-bump-grid.rst).
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -52,32 +56,38 @@ M7 and then along the spine's edge to loads west of their pins.
 | tile clock skew and latency | 100 ps, 595 ps | 22 ps, 274 ps | tile-05 |
 | tile utilization | 52% final | 51.9% | tile-05 |
 | tile static IR drop | at most 0.8% | 0.179% | tile-05 |
-| top setup, SS and FF | slack at least 0 | -20.9 ps at SS (scan_in[0] into lane 0's tile) | top-06, before its ECO |
-| top hold | slack at least 0 | -7.7 ps at SS, -8.2 ps at FF (input ports) | top-06, before its ECO |
-| top slew | 320 ps | 998.9 ps, 333 pins (north and south nets down the tiles' open edges) | top-06 |
-| top port-register skew | 45.5 ps | passes | top-06 |
-| top clock slew at TT | 60 ps | 113.6 ps, 16 pins | top-06, before its ECO |
-| top static IR drop | at most 1.6% | 2.40% on VSS, 1.97% on VDD (register files) | top-06 |
-| top DRC, LVS, routing | clean | 58 router markers, 20 deck markers and one LVS short, all on M7 at the north edge | top-06 |
-| top power on the workload | | 185.7 mW | top-06 |
-| flat timing across the hierarchy | slack at least 0 | setup -112.1 ps SS, +115.8 ps FF; hold -21.8 ps SS, -19.3 ps FF | scripts/flat_sta.tcl on top-06 |
-| clk_dsp across the hierarchy | 595 ps, 100 ps | 733.6 ps, 143.1 ps | scripts/clock_report.tcl on top-06 |
-| SLVT share | at most 32% of cells | tile 16.2%, top 8.1%, block 15.3% | scripts/utilization.tcl on tile-05 and top-06 |
-| idle against full-load power | at most 15% | 1.8% | scripts/power_ratio.py on top-04 (not rerun on top-06) |
-| scan shift through every chain | all pass | 36 chains pass | scripts/scan_shift.py on the final netlists of tile-05 and top-06 |
+| top setup, SS and FF | slack at least 0 | -57.5 ps at SS (guard_n_in[14] into its register), output setup -11.6 ps (guard_n_out[44]) | top-07 |
+| top hold | slack at least 0 | +7.1 ps | top-07 |
+| top slew | 320 ps | 807.7 ps, 531 pins (guard nets over the tiles and along the spine) | top-07 |
+| top port-register skew | 45.5 ps | 24.1 ps (passes) | top-07 |
+| top clock slew at TT | 60 ps | 85.0 ps, 15 pins | top-07 |
+| top static IR drop | at most 1.6% | 1.53% on VSS, 1.42% on VDD (passes) | top-07 |
+| top DRC, LVS, routing | clean | clean | top-07 |
+| top power on the workload | | 186.2 mW | top-07 |
+| flat timing across the hierarchy | slack at least 0 | setup -35.8 ps SS, +79.9 ps FF; hold +9.2 ps SS, -4.5 ps FF | scripts/flat_sta.tcl on top-07 |
+| clk_dsp across the hierarchy | 595 ps, 100 ps | 884.9 ps, 154.9 ps | scripts/clock_report.tcl on top-07 |
+| SLVT share | at most 32% of cells | tile 16.2%, top 8.0%, block 15.3% | scripts/utilization.tcl on tile-05 and top-07 |
+| idle against full-load power | at most 15% | 1.8% (6.1 of 339.4 mW, own window) | scripts/power_ratio.py on top-07 |
+| scan shift through every chain | all pass | 36 chains pass | scripts/scan_shift.py on the final netlists of tile-05 and top-07 |
 
 The static drop maps from the sign-off runs' voltage files are
-runs/tile_ir_map.png (run tile-04) and runs/top_ir_map.png (run top-06).
+runs/tile_ir_map.png (run tile-05) and runs/top_ir_map.png (run top-07).
 
 `make signoff` runs a stage again only when its inputs' content has changed
 (each stage's stamp hashes the stage before and its own files; until commit
-65a5e89 a stage without files of its own hashed the whole checkout). Its run
-for top-07 went on from the stamps of the run before: the tile's stages were not
-run again, its sign-off step was, and the top ran from its floorplan. It was
-started five times: once stopped by hand after the tile's routing check was
-killed for memory beside own trials, then three times stopped at the top's
-ECO (twice `RSZ-0074`, once a crash), each time with the ECO changed and
-committed before the next start.
+65a5e89 a stage without files of its own hashed the whole checkout). It has
+now run in one piece, at commit 1fa94ec, in the work area that the runs
+before it left: the tile's stages were not run again (inputs unchanged since
+tile-05), the tile's sign-off step passed, the top's stages through routing
+were kept from the earlier starts of the same run at unchanged inputs, and
+the top's ECO, finish, GDS, sign-off run and every own script ran. It ended
+`10 passed, 3 failed, 14 stages not run again`: the top's sign-off run (FAIL,
+on its stale pending rows; OPEN items as above), flat timing and the clock
+report across the hierarchy, each with its figure in signoff/pending. The
+run was started five times: once stopped by hand after the tile's routing
+check was killed for memory beside own trials, then three times stopped at
+the top's ECO (twice `RSZ-0074`, once a crash), each time with the ECO
+changed and committed before the next start.
 
 The RTL is frozen (specification, RTL freeze) with both outlines: the tile at
 114.75 x 142.83 um and the top at 488.43 x 394.20 um.

@@ -370,4 +370,8 @@ Flow settings
   are locked around legalization; resized ones are legalized with the new
   ones, since in run top-06 they grew over their locked neighbours and the
   stage stopped at its placement check (``DPL-0033``). Its detailed route
-  stops after twenty passes.
+  stops after twenty passes. A timing repair that stops keeps the moves
+  that it made and is reported as a warning, and the stage goes on: in run
+  top-07 the setup repair stopped at the same move in every try (``RSZ-0074``
+  on one net, whose incremental global route reached one of its pins), so
+  setup is not repaired after routing there.

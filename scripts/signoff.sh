@@ -41,6 +41,13 @@ verdict() {
 
 mkdir -p build/signoff-logs build/stamps
 
+# RECORD=1 writes each level's main figures to runs/signoff.csv (signoff run --record), for a run
+# that is meant to renew them; the record check of a run without it compares against that file.
+record_args=()
+if [ "${RECORD:-0}" = 1 ]; then
+  record_args=(--record)
+fi
+
 # STAGES BY CONTENT
 # A stage runs again only when the content of what it reads has changed, not its date: its stamp is
 # a hash of the stamp of the stage before and of its own input files. Once a stage of a level runs,
@@ -90,7 +97,7 @@ for stage in synth floorplan place cts route eco finish gds; do
   hash=$(hash_of "$hash-$stage")
   staged tile-$stage "$hash" "$output" make tile-$stage || { summary; exit 1; }
 done
-step tile-signoff verdict build/signoff-logs/sdm_tile.log signoff run signoff/sdm_tile.toml
+step tile-signoff verdict build/signoff-logs/sdm_tile.log signoff run signoff/sdm_tile.toml "${record_args[@]}"
 
 # TOP
 # Its inputs by stage: each stage's hash also carries every earlier one, the tile's included.
@@ -104,7 +111,7 @@ for stage in tile-views synth floorplan place cts route eco finish gds; do
     place) files="flow/top/pre_iop.tcl flow/top/pre_gpl.tcl flow/top/post_gpl.tcl flow/common/scan_stitch.tcl flow/common/post_place.tcl"; output=$TOP_RESULTS/3_place.odb ;;
     cts) files="flow/top/pre_cts.tcl flow/top/post_cts.tcl flow/top/clock_balance.tcl flow/common/pre_cts.tcl
       flow/common/post_cts.tcl"; output=$TOP_RESULTS/4_cts.odb ;;
-    route) files="flow/top/pre_grt.tcl flow/top/grt_layers.tcl"; output=$TOP_RESULTS/5_route.odb ;;
+    route) files="flow/top/pre_grt.tcl flow/top/grt_layers.tcl flow/top/post_grt.tcl"; output=$TOP_RESULTS/5_route.odb ;;
     eco) files="flow/top/eco.tcl flow/top/eco_extract.tcl flow/common/scan_out_buffers.tcl"
       output=$TOP_RESULTS/5_4_eco.spef ;;
     finish) files="flow/top/layer_rc.tcl"; output=$TOP_RESULTS/6_final.odb ;;
@@ -114,7 +121,7 @@ for stage in tile-views synth floorplan place cts route eco finish gds; do
   hash=$(hash_of "$hash-$stage" $files)
   staged top-$stage "$hash" "$output" make top-$stage || { summary; exit 1; }
 done
-step top-signoff verdict build/signoff-logs/gabbro_sdm.log signoff run signoff/gabbro_sdm.toml
+step top-signoff verdict build/signoff-logs/gabbro_sdm.log signoff run signoff/gabbro_sdm.toml "${record_args[@]}"
 
 # OWN SCRIPTS
 for target in tile-rules scan-sim reset-sim flat-sta clock-report utilization power-ratio ir-map; do

@@ -114,4 +114,7 @@ export PRE_FINAL_REPORT_TCL = flow/top/layer_rc.tcl
 # (run top-05). Before global routing M6 opens again in the channels (flow/top/pre_grt.tcl), and
 # global routing goes on past any overflow that is left (-allow_congestion).
 export PRE_GLOBAL_ROUTE_TCL = flow/top/pre_grt.tcl
+# Global routing sees M8 at no capacity, so that M7 over the tiles counts (flow/top/grt_layers.tcl);
+# after it the range goes back to M7.
+export POST_GLOBAL_ROUTE_TCL = flow/top/post_grt.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion

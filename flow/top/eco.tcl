@@ -173,6 +173,10 @@ foreach net [dict values $reroute] {
 }
 utl::info FLW 974 "[dict size $reroute] nets routed again"
 global_route -end_incremental
+# Back to the top's range (flow/top/grt_layers.tcl) before the detailed route.
+write_guides $::env(RESULTS_DIR)/5_4_eco.guide
+grt_layers_check $::env(RESULTS_DIR)/5_4_eco.guide
+grt_layers_restore
 
 # If the router still stops on a pin without access, flow/top.mk adds the pin to ECO_REROUTE_PINS
 # and runs the stage again; 5_route.odb is written only at the end.

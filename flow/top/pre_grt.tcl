@@ -18,5 +18,5 @@ foreach obstruction [$block getObstructions] {
 }
 utl::info FLW 925 "$opened channel and margin obstructions on M6 removed before global routing"
 
-# M7 at full capacity for global routing (flow/top/grt_layers.tcl).
+# Global routing layers: M7 at full capacity and counted over the tiles (flow/top/grt_layers.tcl).
 source flow/top/grt_layers.tcl

@@ -344,9 +344,20 @@ Flow settings
   the next cycle. In run top-05 the placer left ``guard_s_q[40]`` at the
   spine's southern edge, 176 um from its capture register, and the squares
   missed setup by 147 ps after global routing.
-- The register files' clock pins leave the tree before it is built and join a
-  leaf of the estimator's gated branch after it, beside the nearest flop on the
-  same clock.
+- The register files' clock pins leave the tree before it is built. After it,
+  each file's pins hang on a ``BUFx8`` of their own beside the file's west
+  edge, which the leaf of the nearest flop on the same clock drives
+  (flow/top/post_cts.tcl). In run top-07 they joined that leaf directly, two
+  files' four pins (100 fF) shared one leaf with eight flops, and those flops'
+  clock pins saw up to 85 ps of slew at TT against sign-off's 60 ps.
+- After the tree, a register more than 40 um from its leaf's driver moves to
+  the leaf of the same tree whose driver is nearest, when that one is at most
+  half as far, and one more than 80 um away with no such leaf gets a leaf
+  buffer of its own, fed at the same depth of the tree. In run top-07
+  ``sample_valid_q`` stood 100 um from the other registers of its leaf (72 ps
+  of slew at TT). In a tree trial of this flow (before the own-leaf rule),
+  with placement parasitics at TT, the clock pins over 60 ps fell from 14 to
+  one, ``sample_valid_q``.
 - After the tree, each gated branch of ``clk_dsp`` that is early against the
   latest branch gets a chain of ``BUFx4`` ahead of its gate's clock pin
   (flow/top/clock_balance.tcl), until its mean arrival lies within 8 ps of
@@ -361,6 +372,22 @@ Flow settings
   overflows in a trial of this floorplan after run top-06); with M7 at full
   capacity the same database routed with none. Global routing still runs with
   ``-allow_congestion``, and its overflow is read in each run's record.
+- For global routing alone, M8 joins the routing range with no capacity
+  (flow/top/grt_layers.tcl). The global router takes a layer over a macro as
+  unusable where the layer below is obstructed and the layer above lies
+  outside the range, so with M7 at the top of the range it counted M7 as
+  blocked over all eight tiles: M7's resources were 1.37 million, against 4.10
+  million in a trial with the tile's M6 obstruction left out. In run top-07
+  the north and south nets therefore ran along the die edge to a channel or
+  the die's west margin and back along the spine (408 of 446 in a trial on its
+  tree database), up to 200 um round, and the repair after global routing put
+  their buffers along that path: the setup and slew misses on the guard nets.
+  With M8 in the range at no capacity, the same trial gave M7 2.42 million,
+  no guide on M8, the guard nets over the tiles within 21 um of their pins'
+  x and 750,228 um of wire instead of 785,281. After global routing, and in
+  the ECO before its detailed route, the range goes back to M7, which the
+  detailed router reads from the database, and a check stops the stage if any
+  guide lies above M7 (flow/top/post_grt.tcl).
 - A routed ECO stage (``make top-eco``) extracts the routed parasitics in a
   session of its own (extraction drops the router's patches from the database
   in memory), then, with them read at both corners, buffers scan outputs that

@@ -1,30 +1,30 @@
 name,figure,value
 gabbro_sdm,bench_latency_cycles,19
 gabbro_sdm,bench_symbols_per_cycle,8
-gabbro_sdm,cell_area_um2,8813.51
+gabbro_sdm,cell_area_um2,8785.3
 gabbro_sdm,core_area_um2,190637
 gabbro_sdm,die_area_um2,192539
 gabbro_sdm,excepted_endpoints,236
 gabbro_sdm,exceptions,16
-gabbro_sdm,hold_slack_ns,0.007118
+gabbro_sdm,hold_slack_ns,0.002219
 gabbro_sdm,max_delays_ns,0.909
 gabbro_sdm,period_ns,0.909
-gabbro_sdm,power_mw,186.407
-gabbro_sdm,setup_slack_ns,-0.05747
+gabbro_sdm,power_mw,185.628
+gabbro_sdm,setup_slack_ns,0.003742
 gabbro_sdm,synth_cells,50866
-gabbro_sdm,timed_endpoints,47511
-gabbro_sdm,wire_length_um,674150
+gabbro_sdm,timed_endpoints,38958
+gabbro_sdm,wire_length_um,649387
 sdm_tile,bench_latency_cycles,19
 sdm_tile,bench_symbols_per_cycle,8
-sdm_tile,cell_area_um2,8157.2
+sdm_tile,cell_area_um2,8157.52
 sdm_tile,core_area_um2,15838
 sdm_tile,die_area_um2,16389.7
 sdm_tile,excepted_endpoints,0
 sdm_tile,exceptions,2
-sdm_tile,hold_slack_ns,0.001441
+sdm_tile,hold_slack_ns,0.002773
 sdm_tile,period_ns,0.909
-sdm_tile,power_mw,15.4243
-sdm_tile,setup_slack_ns,0.002171
+sdm_tile,power_mw,15.41
+sdm_tile,setup_slack_ns,0.004733
 sdm_tile,synth_cells,59051
 sdm_tile,timed_endpoints,29054
-sdm_tile,wire_length_um,290265
+sdm_tile,wire_length_um,290342

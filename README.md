@@ -13,34 +13,36 @@ hardened tile `sdm_tile`.
 
 ![routed top](runs/top_routed.png)
 
-The routed top of run top-07 (cell outlines by kind: tiles, register files, flops, buffers,
+The routed top of run top-08 (cell outlines by kind: tiles, register files, flops, buffers,
 logic; drawn by flow/top/picture.py from its final DEF without nets and fill).
 
 ## Status
 
-Not signed off. The tile signs off (SIGNOFF PASS, 27 checks, run tile-05,
-again in each start of the `make signoff` run of top-07). The top of record
-is now run top-07, from the flow of commit 1fa94ec, built and judged inside
-`make signoff`: its sign-off run gave SIGNOFF FAIL with 22 checks passed,
-where routing, drc, lvs and ir failed only on their stale pending rows (now
-removed): the route is clean, the deck and LVS find nothing, and the static
-drop is 1.42% on VDD and 1.53% on VSS against 1.6%. Open: setup -57.5 ps at
-SS on the guard input registers and -11.6 ps at four guard outputs, 531
-slew misses on the guard nets, clock slew 85.0 ps at TT on 15 pins, and the
-record. Every failing item stands in signoff/pending with its figure. The
-table's top figures come from run top-07 (commit 1fa94ec) and the tile's from
-run tile-05 (commit af30021).
+Not signed off. The tile signs off (SIGNOFF PASS, run tile-05, again in the
+`make signoff` run of top-08). The top of record is now run top-08, built by
+`make signoff RECORD=1` at commit 8418e2e from synthesis to GDS: its sign-off
+run gave SIGNOFF FAIL with 26 checks passed, where slack, clocks and record
+failed only on their stale pending rows (now removed). Setup (+3.7 ps at SS),
+hold (+2.2 ps at FF), clock slew at TT (57.8 ps), port-register skew,
+routing, DRC, LVS and the static drop (1.42% on VDD, 1.53% on VSS) pass. Open:
+slew at 99 pins at SS (3 at TT, 1 at FF), on the north and south pin nets,
+which cross the tiles on M7 with no place for a buffer; and, among the own
+scripts, clk_dsp's insertion and skew across the hierarchy. Every failing
+item stands in signoff/pending with its figure. The table's top figures come
+from run top-08 (commit 8418e2e) and the tile's from run tile-05 (commit
+af30021).
 
-What top-07 changed against top-06: global routing takes no capacity off M7
-(748 overflows over the north-west tile in a trial with 25% off, none with
-0%), M8 and M9 straps every 6 um for each net instead of 10, the tiles' open
-edges closed on M1 to M6, the north and south pins off the M7 straps, and an
-ECO that legalizes resized cells and goes on when a timing repair stops: its
-setup repair stopped on `RSZ-0074` at one net in every try, so setup is not
-repaired after routing (listed in signoff/pending). The guard nets cross the
-tiles on M7, where no buffer can stand, and then run along the spine's edge,
-since their pins stand east of the registers that they feed: that is where
-the open setup and slew items are (runs/top-07-m7-capacity-and-bump-grid.rst).
+What top-08 changed against top-07: the global router had counted M7 as
+blocked over all eight tiles, since the tile's abstract obstructs M6 and M7
+was the top of its range, so the north and south nets ran round by the die
+edge, up to 200 um, and the repair buffered them along that path (top-07's
+setup misses and 531 slew misses). Global routing now has M8 in its range at
+no capacity and the range goes back to M7 for the detailed route. The
+register files' clock pins hang on buffers of their own, and registers far
+from their leaf's driver move to a nearer leaf of their tree (clock slew at
+TT 85.0 ps in top-07). The ECO's setup repair found nothing to repair, so
+its stop of top-07 (`RSZ-0074`) did not come up
+(runs/top-08-m7-over-the-tiles.rst).
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -56,14 +58,14 @@ the open setup and slew items are (runs/top-07-m7-capacity-and-bump-grid.rst).
 | tile clock skew and latency | 100 ps, 595 ps | 22 ps, 274 ps | tile-05 |
 | tile utilization | 52% final | 51.9% | tile-05 |
 | tile static IR drop | at most 0.8% | 0.179% | tile-05 |
-| top setup, SS and FF | slack at least 0 | -57.5 ps at SS (guard_n_in[14] into its register), output setup -11.6 ps (guard_n_out[44]) | top-07 |
-| top hold | slack at least 0 | +7.1 ps | top-07 |
-| top slew | 320 ps | 807.7 ps, 531 pins (guard nets over the tiles and along the spine) | top-07 |
-| top port-register skew | 45.5 ps | 24.1 ps (passes) | top-07 |
-| top clock slew at TT | 60 ps | 85.0 ps, 15 pins | top-07 |
-| top static IR drop | at most 1.6% | 1.53% on VSS, 1.42% on VDD (passes) | top-07 |
-| top DRC, LVS, routing | clean | clean | top-07 |
-| top power on the workload | | 186.2 mW | top-07 |
+| top setup, SS and FF | slack at least 0 | +3.7 ps at SS (update_old[31] in the estimator) | top-08 |
+| top hold | slack at least 0 | +2.2 ps at FF, +11.4 ps at SS | top-08 |
+| top slew | 320 ps | 448.1 ps, 99 pins at SS (north and south pin nets over the tiles); 3 at TT, 1 at FF | top-08 |
+| top port-register skew | 45.5 ps | 32.1 ps at SS (passes) | top-08 |
+| top clock slew at TT | 60 ps | 57.8 ps (passes) | top-08 |
+| top static IR drop | at most 1.6% | 1.53% on VSS, 1.42% on VDD (passes) | top-08 |
+| top DRC, LVS, routing | clean | clean | top-08 |
+| top power on the workload | | 185.6 mW | top-08 |
 | flat timing across the hierarchy | slack at least 0 | setup -35.8 ps SS, +79.9 ps FF; hold +9.2 ps SS, -4.5 ps FF | scripts/flat_sta.tcl on top-07 |
 | clk_dsp across the hierarchy | 595 ps, 100 ps | 884.9 ps, 154.9 ps | scripts/clock_report.tcl on top-07 |
 | SLVT share | at most 32% of cells | tile 16.2%, top 8.0%, block 15.3% | scripts/utilization.tcl on tile-05 and top-07 |
@@ -71,7 +73,7 @@ the open setup and slew items are (runs/top-07-m7-capacity-and-bump-grid.rst).
 | scan shift through every chain | all pass | 36 chains pass | scripts/scan_shift.py on the final netlists of tile-05 and top-07 |
 
 The static drop maps from the sign-off runs' voltage files are
-runs/tile_ir_map.png (run tile-05) and runs/top_ir_map.png (run top-07).
+runs/tile_ir_map.png (run tile-05) and runs/top_ir_map.png (run top-08).
 
 `make signoff` runs a stage again only when its inputs' content has changed
 (each stage's stamp hashes the stage before and its own files; until commit
@@ -134,6 +136,9 @@ only when the content of what it reads has changed, and then every later
 stage of its level and the top with it. The own scripts are floorplan
 rules, scan shift simulation through every chain (`make scan-sim`), the
 four-state reset simulation (`make reset-sim`) and the post-layout reports. It ends with `N passed, N failed`.
+With `RECORD=1` the sign-off runs also write each level's main figures to
+runs/signoff.csv (`signoff run --record`), for a run that is meant to renew
+them; without it the record check compares the run against that file.
 
 `make handoff` collects the views for chip integration in build/handoff
 (integration notes, hand-off views). It has not been run yet.

@@ -401,4 +401,6 @@ Flow settings
   that it made and is reported as a warning, and the stage goes on: in run
   top-07 the setup repair stopped at the same move in every try (``RSZ-0074``
   on one net, whose incremental global route reached one of its pins), so
-  setup is not repaired after routing there.
+  setup is not repaired after routing there. In run top-08, with the north and south
+  nets over the tiles, setup was +3.7 ps before the ECO and its setup repair
+  had nothing to do.

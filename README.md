@@ -66,30 +66,27 @@ its stop of top-07 (`RSZ-0074`) did not come up
 | top static IR drop | at most 1.6% | 1.53% on VSS, 1.42% on VDD (passes) | top-08 |
 | top DRC, LVS, routing | clean | clean | top-08 |
 | top power on the workload | | 185.6 mW | top-08 |
-| flat timing across the hierarchy | slack at least 0 | setup -35.8 ps SS, +79.9 ps FF; hold +9.2 ps SS, -4.5 ps FF | scripts/flat_sta.tcl on top-07 |
-| clk_dsp across the hierarchy | 595 ps, 100 ps | 884.9 ps, 154.9 ps | scripts/clock_report.tcl on top-07 |
-| SLVT share | at most 32% of cells | tile 16.2%, top 8.0%, block 15.3% | scripts/utilization.tcl on tile-05 and top-07 |
-| idle against full-load power | at most 15% | 1.8% (6.1 of 339.4 mW, own window) | scripts/power_ratio.py on top-07 |
-| scan shift through every chain | all pass | 36 chains pass | scripts/scan_shift.py on the final netlists of tile-05 and top-07 |
+| flat timing across the hierarchy | slack at least 0 | setup -29.7 ps SS (scan_in[0]), +137.2 ps FF; hold -1.5 ps SS, -4.2 ps FF (guard_s_q) | scripts/flat_sta.tcl on top-08 |
+| clk_dsp across the hierarchy | 595 ps, 100 ps | 764.4 ps, 163.2 ps | scripts/clock_report.tcl on top-08 |
+| SLVT share | at most 32% of cells | tile 16.2%, top 7.9%, block 15.3% | scripts/utilization.tcl on tile-05 and top-08 |
+| idle against full-load power | at most 15% | 1.8% (6.0 of 338.0 mW, own window) | scripts/power_ratio.py on top-08 |
+| scan shift through every chain | all pass | 36 chains pass | scripts/scan_shift.py on the final netlists of tile-05 and top-08 |
 
 The static drop maps from the sign-off runs' voltage files are
 runs/tile_ir_map.png (run tile-05) and runs/top_ir_map.png (run top-08).
 
 `make signoff` runs a stage again only when its inputs' content has changed
 (each stage's stamp hashes the stage before and its own files; until commit
-65a5e89 a stage without files of its own hashed the whole checkout). It has
-now run in one piece, at commit 1fa94ec, in the work area that the runs
-before it left: the tile's stages were not run again (inputs unchanged since
-tile-05), the tile's sign-off step passed, the top's stages through routing
-were kept from the earlier starts of the same run at unchanged inputs, and
-the top's ECO, finish, GDS, sign-off run and every own script ran. It ended
-`10 passed, 3 failed, 14 stages not run again`: the top's sign-off run (FAIL,
-on its stale pending rows; OPEN items as above), flat timing and the clock
-report across the hierarchy, each with its figure in signoff/pending. The
-run was started five times: once stopped by hand after the tile's routing
-check was killed for memory beside own trials, then three times stopped at
-the top's ECO (twice `RSZ-0074`, once a crash), each time with the ECO
-changed and committed before the next start.
+65a5e89 a stage without files of its own hashed the whole checkout). Its
+latest run, `make signoff RECORD=1` at commit 8418e2e, ran in the work area
+that the runs before it left: the tile's stages and its views were not run
+again (inputs unchanged since tile-05), the tile's sign-off step passed, and
+the top ran from synthesis to GDS (the flow's configuration had changed),
+then its sign-off run and every own script. It ended `15 passed, 3 failed,
+9 stages not run again`: the top's sign-off run (FAIL, on its stale pending
+rows; open: electrical), flat timing and the clock report across the
+hierarchy, each with its figure in signoff/pending. The run before it, at
+commit 1fa94ec, built top-07 in five starts (runs/top-07-m7-capacity-and-bump-grid.rst).
 
 The RTL is frozen (specification, RTL freeze) with both outlines: the tile at
 114.75 x 142.83 um and the top at 488.43 x 394.20 um.

@@ -113,7 +113,7 @@ Finish, GDS and sign-off
 ------------------------
 
 The finish and GDS stages followed without change. Sign-off (run inside
-``make signoff`` with ``--record``, 37 minutes): SIGNOFF FAIL, 26 checks
+``make signoff`` with ``--record``, 40 minutes): SIGNOFF FAIL, 26 checks
 passed; slack, clocks and record failed only on their pending rows of
 top-07, which nothing failed under any more, and electrical stayed open.
 
@@ -155,3 +155,17 @@ Open after this run
   internal latency. The top's registers are balanced against the tiles'
   flops, so the insertion falls only with the clock entry and the tile's own
   tree.
+
+Own scripts in the same run
+---------------------------
+
+- Flat timing (scripts/flat_sta.tcl): setup -29.7 ps at SS at one endpoint,
+  ``scan_in[0]`` into lane 0's chain, with 373 ps of slew at the port;
+  +137.2 ps at FF; hold -1.5 ps at SS (4 endpoints) and -4.2 ps at FF (13),
+  worst at the south guard input registers ``guard_s_q``.
+- clk_dsp across the hierarchy (scripts/clock_report.tcl, SS): insertion
+  764.4 ps (top-07: 884.9 ps) against 595 ps, skew 163.2 ps (154.9 ps)
+  against 100 ps.
+- Scan shift on all 36 chains, reset simulation, tile floorplan rules,
+  utilization and SLVT share (top 7.9%, block 15.3%), idle against full
+  load (1.8%): pass.

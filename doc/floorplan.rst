@@ -168,7 +168,16 @@ and the spine height. We use these margins:
   down between the north tiles and 74 scan wires up between the south tiles.
   Each half has 174 M5 and 232 M3 tracks.
 - A halo of 4.185 um beside the tiles, half a channel, so that the channels
-  hold no rows, and 2 um above and below them.
+  hold no rows, and one row (0.27 um) above and below them. The three rows
+  between the core edge and each tile row are the edge strips, which hold the
+  north and south ports' buffers (see Edge strips below). The halo is the same
+  above and below because the tap step turns an instance's halo with a mirrored
+  tile and the grid generator does not: with 2 um on the spine's side and one
+  row on the outer side, the grid cut the north strip's straps in a trial of
+  this floorplan (``PDN-0179``). The floorplan script removes the rows within
+  2 um of each tile row's spine side instead, which the halo cut before; left
+  there, they got taps under the spine's placement blockage, which detailed
+  placement failed as not in rows (``DPL-0004``).
 
 The width is then fixed by the tiles:
 
@@ -208,7 +217,28 @@ their lower edge at y = 187.92 um. That is on a row and on an M4 track, which
 meet every 2.16 um.
 
 Placement blockages cover both tile rows from edge to edge, including the
-channels. The register files have a 2 um halo all round.
+channels, and 2 um of the spine beside each tile row. The edge strips have
+blockages of their own, which keep global placement out of them and which the
+placement hook removes once the ports' buffers stand there. The register files
+have a 2 um halo all round.
+
+Edge strips
+~~~~~~~~~~~
+
+Each north and south pin's net crosses a tile on M7 to the spine, about
+148 um. In run top-08 the ports' buffers stood in the spine, so the
+integration's driver (BUFx2_ASAP7_75t_R in the port budgets) drove that whole
+wire into an input buffer, and an output buffer drove it towards its port: 86
+of the 99 slew misses at SS were on such nets, up to 433 ps against 320 ps.
+The ports' buffers now stand in the edge strip at their pins
+(flow/top/edge_buffers.tcl, sourced after global placement), so each port's
+own net is a short jog, and the buffer, or the logic in the spine, drives the
+long wire, which the repairs after placement and after global routing can size
+and buffer. A port whose net reaches logic without a lone buffer (the top's
+own chains' ``scan_in``, stitched after the ports were buffered) gets a
+BUFx4 of its own. The clock ports get a BUFx12, the tree's kind, as the root of
+their trees: in run top-07's flat timing the ``clk_dsp`` port net took 121 ps
+and reached the tree with 152 ps of slew at FF.
 
 Routing obstructions on M1 to M6 cover the channels and the west and east
 margins of both tile rows, from the tiles' outer edge to the spine, and reach
@@ -264,7 +294,7 @@ Power grid
 ============ ======= ======== ========= ======================================
 layer        width   pitch    direction purpose
 ============ ======= ======== ========= ======================================
-M1, M2       0.018   0.54     rows      cell rails in the spine
+M1, M2       0.018   0.54     rows      cell rails in the spine and strips
 M5           0.12    5.4      vertical  spine straps
 M6           0.288   5.4      horizontal spine straps
 M7           0.544   5.4      vertical  joins the tiles' M6 supply pins
@@ -296,6 +326,11 @@ reached 2 um out over the halo, on the west side too, where all 152 signal
 pins of a file stand on M4, and its M6 ran every 1.08 um: the detailed route
 stalled at 113 markers, all but two at the files (M6 spacing and shorts, V5
 and V6 cut spacing).
+
+The north edge strip falls between two M6 pairs of the pattern, so that its
+rails would reach M7 only at the channels; it gets one M6 pair of its own in
+its middle, which joins the M7 straps that cross it. The south strip holds a
+pair of the pattern.
 
 The default V6 and V8 arrays break the cut spacing rules, so the M6 to M7
 connections use a cut pitch of 0.078 um and the M8 to M9 connections one of

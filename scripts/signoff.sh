@@ -108,7 +108,7 @@ for stage in tile-views synth floorplan place cts route eco finish gds; do
       output=$TOP_RESULTS/1_synth.odb ;;
     floorplan) files="flow/top/floorplan.tcl flow/top/pdn.tcl flow/top/scan_flops.tcl flow/common/scan_swap.tcl"
       output=$TOP_RESULTS/2_floorplan.odb ;;
-    place) files="flow/top/pre_iop.tcl flow/top/pre_gpl.tcl flow/top/post_gpl.tcl flow/common/scan_stitch.tcl flow/common/post_place.tcl"; output=$TOP_RESULTS/3_place.odb ;;
+    place) files="flow/top/pre_iop.tcl flow/top/pre_gpl.tcl flow/top/post_gpl.tcl flow/top/edge_buffers.tcl flow/common/scan_stitch.tcl flow/common/post_place.tcl"; output=$TOP_RESULTS/3_place.odb ;;
     cts) files="flow/top/pre_cts.tcl flow/top/post_cts.tcl flow/top/clock_balance.tcl flow/common/pre_cts.tcl
       flow/common/post_cts.tcl"; output=$TOP_RESULTS/4_cts.odb ;;
     route) files="flow/top/pre_grt.tcl flow/top/grt_layers.tcl flow/top/post_grt.tcl"; output=$TOP_RESULTS/5_route.odb ;;

@@ -104,11 +104,19 @@ proc eco_repair {what args} {
     utl::warn FLW 976 "The $what repair stopped and keeps the moves made before: $message"
   }
 }
-# Setup paths that the route left short are sized and buffered on the routed parasitics first.
+# SLEW
+# Slew and capacitance on the routed parasitics first. In a trial on run top-04 this repair put its
+# buffers on the north and south port nets, which crossed the tiles then, and they were legalized
+# up to 147 um away; those ports' buffers now stand in the edge strips (flow/top/edge_buffers.tcl).
+# In run top-08, without this repair, the misses that were not on port nets were a net of 125 um
+# along the spine and two flops' inverters with their loads.
+if {[catch {repair_design -verbose} message]} {
+  utl::warn FLW 977 "The slew repair stopped and keeps the moves made before: $message"
+}
+
+# Setup paths that the route left short are sized and buffered on the routed parasitics next.
 eco_repair setup -setup -setup_margin 0 -verbose
 
-# repair_design is left out: on a routed database it falls back to wire load models (EST-0027),
-# and its buffers on the port nets were legalized up to 147 um away in a trial on run top-04.
 eco_repair hold -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 0 -verbose
 
 eco_report "after repair, before routing"

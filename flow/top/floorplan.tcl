@@ -102,19 +102,48 @@ foreach index [lsort -integer [dict keys $regfiles]] {
 
 # HALOS AND BLOCKAGES
 # An instance's halo box holds the widths on each side, not coordinates, and the tap step cuts the
-# rows by it. The tiles take half a channel at each side, so that the channels keep no rows.
+# rows by it. The tiles take half a channel at each side, so that the channels keep no rows, and one
+# row above and below. The three rows between the core edge and the tile rows (the edge strips) hold
+# the north and south ports' buffers (flow/top/edge_buffers.tcl). With those buffers in the spine,
+# each port's net crossed a tile on about 148 um of M7 behind the integration's BUFx2 driver, and 86
+# of the 99 slew misses of run top-08 were on such nets. The halo is the same above and below: the
+# box is stored as a rectangle, the tap step turns it with a mirrored tile and the grid generator
+# does not, so with 2 um on the spine's side only the grid cut the north strip's straps (PDN-0179 in
+# a trial of this floorplan). The spine's side keeps its 2 um by the placement blockages below.
 set halo 2.0
+set edge_row $::row_height
 foreach inst [dict values $tiles] {
-  odb::dbBox_create $inst [um [expr {$channel / 2}]] [um $halo] [um [expr {$channel / 2}]] [um $halo]
+  odb::dbBox_create $inst [um [expr {$channel / 2}]] [um $edge_row] [um [expr {$channel / 2}]] \
+    [um $edge_row]
 }
 foreach inst [dict values $regfiles] {
   odb::dbBox_create $inst [um $halo] [um $halo] [um $halo] [um $halo]
 }
+# The spine's side of each tile row keeps 2 um free of rows, which the tile's halo did before. Rows
+# there got taps under the placement blockage below, which detailed placement then failed as not
+# in rows (DPL-0004 in a trial of this floorplan).
+set band_rows {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {([$box yMax] > [um $spine_bottom] && [$box yMin] < [um [expr {$spine_bottom + $halo}]])
+      || ([$box yMax] > [um [expr {$spine_top - $halo}]] && [$box yMin] < [um $spine_top])} {
+    lappend band_rows $row
+  }
+}
+foreach row $band_rows {
+  odb::dbRow_destroy $row
+}
+utl::info FLW 983 "[llength $band_rows] rows removed at the spine's side of the tile rows"
 
-# Every top cell goes into the spine. The tile rows are blocked whole, edges and channels too.
-odb::dbBlockage_create $block [$core xMin] [$core yMin] [$core xMax] \
+# Every top cell goes into the spine. The tile rows are blocked whole, channels too. The edge strips
+# are blocked apart from them, and only for global placement: the post-placement hook removes those
+# two blockages by their place (flow/top/post_gpl.tcl) once the ports' buffers stand there.
+odb::dbBlockage_create $block [$core xMin] [$core yMin] [$core xMax] [um $south_y]
+odb::dbBlockage_create $block [$core xMin] [um $south_y] [$core xMax] \
   [um [expr {$spine_bottom + $halo}]]
 odb::dbBlockage_create $block [$core xMin] [um [expr {$spine_top - $halo}]] [$core xMax] \
+  [um [expr {$north_y + $tile_height}]]
+odb::dbBlockage_create $block [$core xMin] [um [expr {$north_y + $tile_height}]] [$core xMax] \
   [$core yMax]
 
 # PINS

@@ -22,6 +22,24 @@ add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offse
 # (M8 and M9 at 0.6 of their resistance: 27% less drop there).
 add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 2.0
 add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 2.0
+# The north edge strip (the three rows between the core edge and the north tile row's halo, which
+# hold the north ports' buffers) falls between two of the M6 pairs above, so that its rails would
+# reach M7 only at the channels. It gets an M6 pair of its own in its middle, which joins the M7
+# straps that cross it. The south strip holds a pair of the pattern above.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set dbu [$block getDbUnitsPerMicron]
+set north_strip_low [$core yMin]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "sdm_tile" && [$inst getOrient] eq "MX"} {
+    set north_strip_low [expr {max($north_strip_low, [[$inst getBBox] yMax] + [[$inst getHalo] yMax])}]
+  }
+}
+set pair_height [expr {0.288 + 0.096 + 0.288}]
+set strip_middle [expr {($north_strip_low + [$core yMax]) / 2.0 / $dbu}]
+set strip_offset [expr {$strip_middle - $pair_height / 2 - [$core yMin] / double($dbu)}]
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch [expr {$strip_offset + 5.4}] \
+  -offset $strip_offset
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}

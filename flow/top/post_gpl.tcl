@@ -74,3 +74,5 @@ utl::info FLW 932 [format "%d guard input registers moved to the centre of their
   $moved [expr {$distance / $moved}] $farthest]
 
 source flow/common/scan_stitch.tcl
+
+source flow/top/edge_buffers.tcl

@@ -119,6 +119,9 @@ eco_repair setup -setup -setup_margin 0 -verbose
 
 eco_repair hold -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 0 -verbose
 
+source flow/top/hold_left.tcl
+hold_left 0.0 4
+
 eco_report "after repair, before routing"
 
 # Resized and upsized cells grew in place over their locked neighbours (seven overlaps stopped run

@@ -1,8 +1,9 @@
 # HOLD ENDPOINTS THAT THE REPAIR LEAVES
 # The hold repair leaves an endpoint when the pin that it would buffer has no setup slack to give at
-# its other loads (RSZ-0064): in run top-09 the tree and global-route repairs stopped at the scan
-# link from u_inverter.error_pivot to u_config.commit_entry[137]/SI (-26.2 ps at global route, the
-# two flops on branches 110 ps apart). Such an endpoint's own pin gets a buffer of its own, so that
+# its other loads (RSZ-0064): in run top-09 the tree's repair stopped at the scan link from
+# u_inverter.error_pivot to u_config.commit_entry[137]/SI at -49.4 ps (the two flops on branches
+# 110 ps apart), and the global-route repair stayed at -26.2 ps there for some 900 iterations before
+# it went on to +10 ps. Such an endpoint's own pin gets a buffer of its own, so that
 # the driver's other loads keep their timing, round by round while its hold slack is negative, if
 # its setup slack can take the buffer (60 ps). Sourced by flow/top/eco.tcl. In a trial on run top-09's
 # global-route database with placement parasitics (a bound of 3 ps, one round) it buffered 1,639

@@ -6,6 +6,10 @@
 # from the routed and filled database (5_3_fillcell.odb) and writes 5_route.odb, so it can run again.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_route.sdc
+# The flow's steps each set the don't-use list; loading a database does not. Without it, the ECO of
+# run top-09 took HB4xp67 for its 465 hold buffers and HB1xp67 for 18 slew repair buffers on the
+# configuration inputs' long wires, where one drove 41 fF with 791 ps of slew (setup -162 ps).
+set_dont_use $::env(DONT_USE_CELLS)
 source flow/common/scan_out_buffers.tcl
 set block [ord::get_db_block]
 

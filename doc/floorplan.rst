@@ -427,8 +427,14 @@ Flow settings
   session of its own (extraction drops the router's patches from the database
   in memory), then, with them read at both corners, buffers scan outputs that
   lack a port buffer, gives clock leaf drivers whose register pins see more
-  than 80 ps at SS the strongest tree buffer, repairs setup and then hold, and
-  routes only the nets of new, resized or moved cells again. Unchanged cells
+  than 80 ps at SS the strongest tree buffer, repairs slew and capacitance,
+  then setup, then hold, buffers at its own pin any hold endpoint that the
+  hold repair leaves while its setup slack allows (flow/top/hold_left.tcl),
+  and routes only the nets of new, resized or moved cells again. It sets the
+  flow's don't-use list first, which loading a database does not: the first
+  ECO of run top-09 ran without it and put HB1xp67 delay cells on the
+  configuration inputs' long wires as slew repair buffers (one drove 41 fF
+  with 791 ps of slew, and setup fell to -162 ps in the flow's final report). Unchanged cells
   are locked around legalization; resized ones are legalized with the new
   ones, since in run top-06 they grew over their locked neighbours and the
   stage stopped at its placement check (``DPL-0033``). Its detailed route

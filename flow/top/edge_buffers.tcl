@@ -91,16 +91,24 @@ foreach record $::projected_pins {
     set name [string map {[ _ ] {}} [$bterm getName]]
     set master [expr {$clock ? $clock_master : $new_master}]
     set buffer [odb::dbInst_create $block $master "${name}_edge_buffer"]
-    set port_net [odb::dbNet_create $block "${name}_edge"]
-    $bterm disconnect
-    $bterm connect $port_net
-    if {[$bterm getIoType] eq "INPUT"} {
-      [$buffer findITerm A] connect $port_net
-      [$buffer findITerm Y] connect $net
-    } else {
-      [$buffer findITerm A] connect $net
-      [$buffer findITerm Y] connect $port_net
+    # The port keeps its net, whose name the netlist writer gives the port; the cells move to the
+    # new net. The other way round, the netlist of run top-09 named the buffer's far net after the
+    # port, so that the buffer drove the input port (sign-off's structure check, Verilator's
+    # ASSIGNIN) and its own input was left undriven.
+    set inner_net [odb::dbNet_create $block "${name}_inner"]
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $inner_net
     }
+    if {[$bterm getIoType] eq "INPUT"} {
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $inner_net
+    } else {
+      [$buffer findITerm A] connect $inner_net
+      [$buffer findITerm Y] connect $net
+    }
+    set port_net $net
+    set net $inner_net
     if {$clock} {
       $port_net setSigType CLOCK
       $net setSigType CLOCK

@@ -28,9 +28,26 @@ routing, DRC, LVS and the static drop (1.42% on VDD, 1.53% on VSS) pass. Open:
 slew at 99 pins at SS (3 at TT, 1 at FF), on the north and south pin nets,
 which cross the tiles on M7 with no place for a buffer; and, among the own
 scripts, clk_dsp's insertion and skew across the hierarchy. Every failing
-item stands in signoff/pending with its figure. The table's top figures come
+item stood in signoff/pending with its figure; the sign-off rows there now
+give top-09's. The table's top figures come
 from run top-08 (commit 8418e2e) and the tile's from run tile-05 (commit
 af30021).
+
+The latest top run is top-09 (runs/top-09-edge-strips.rst), built with the
+make targets at commits 44d110d and 1f9d364 and signed off with `signoff run
+--record`; it is not the top of record. It puts every north and south
+port's buffer in an edge strip of three rows at the die edge, at its pin, and
+a root buffer there for each clock, so that no port net crosses a tile behind
+the integration's driver. Its sign-off gave slew misses at SS down from 99 to
+16 (worst 358.3 ps; none at TT or FF) and passed the clock checks, but
+failed structure on a naming fault of the new port buffers (the buffer's
+output took the port's name, so it drove the input port and its own input
+stood undriven, on both clocks and `scan_in[32]` to `scan_in[35]`), setup
+(-6.0 ps at SS, 6 endpoints) and hold (-11.6 ps at SS, -8.7 ps at FF, the
+configuration inputs). The fault is fixed in flow/top/edge_buffers.tcl
+(commit b6e8865) but not yet run; the own scripts that read the netlist did
+not run on top-09. runs/signoff.csv holds top-09's figures, written by its
+`--record` run; the table below stays on top-08.
 
 What top-08 changed against top-07: the global router had counted M7 as
 blocked over all eight tiles, since the tile's abstract obstructs M6 and M7

@@ -428,10 +428,21 @@ Flow settings
   in memory), then, with them read at both corners, buffers scan outputs that
   lack a port buffer, gives clock leaf drivers whose register pins see more
   than 80 ps at SS the strongest tree buffer, repairs slew and capacitance,
-  then setup, then hold, buffers at its own pin any hold endpoint that the
+  makes stronger the driver of every signal net with a pin still over 290 ps
+  at SS (flow/top/slew_drivers.tcl), then repairs setup with a 5 ps margin,
+  then hold, buffers at its own pin any hold endpoint that the
   hold repair leaves while its setup slack allows (flow/top/hold_left.tcl),
   and routes only the nets of new, resized or moved cells again. It sets the
-  flow's don't-use list first, which loading a database does not: the first
+  flow's don't-use list first, which loading a database does not, and reads
+  the parasitics before the SDC, whose port budgets count from the mean clock
+  arrival measured when it is read, and again after it: in run top-09 the SDC
+  came first, and the hold repair reached +10.0 ps at the configuration inputs
+  by its own count where sign-off found -11.6 ps. The slew repair judges the
+  nets that it would change by a wire load model that ASAP7 does not give
+  (``EST-0027``), and in run top-09 it left 18 pins over the limit on the
+  routed parasitics, hence the driver step. The setup margin stands for the
+  nets that the ECO routes again, which the repair only estimates (run top-09:
+  +0.1 ps by the ECO's count, -6.0 ps at sign-off). The first
   ECO of run top-09 ran without it and put HB1xp67 delay cells on the
   configuration inputs' long wires as slew repair buffers (one drove 41 fF
   with 791 ps of slew, and setup fell to -162 ps in the flow's final report). Unchanged cells

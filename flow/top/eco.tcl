@@ -13,15 +13,22 @@ set_dont_use $::env(DONT_USE_CELLS)
 source flow/common/scan_out_buffers.tcl
 set block [ord::get_db_block]
 
-# The flow has erased SDC_FILE; the port budgets need the built tree.
+# The routed wires' parasitics, extracted in a session of their own (flow/top/eco_extract.tcl).
+proc eco_read_spef {} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco.spef
+  }
+}
+# The flow has erased SDC_FILE; the port budgets need the built tree. The SDC takes its port
+# budgets from the mean clock arrival that it measures when it is read, so the parasitics come
+# first: in run top-09 the SDC was read before them, the ECO's hold repair reached +10.0 ps at the
+# configuration inputs by its own count, and sign-off, which measures on the extracted wires,
+# found -11.6 ps there. The SDC's set_load is timed wrongly until the SPEF is read again, so it is.
+eco_read_spef
 set ::clock_tree_built 1
 read_sdc $::env(DESIGN_SDC_FILE)
 set_propagated_clock [all_clocks]
-
-# The routed wires' parasitics, extracted in a session of their own (flow/top/eco_extract.tcl).
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco.spef
-}
+eco_read_spef
 
 proc eco_report {label} {
   utl::info FLW 970 "Timing $label, both corners"
@@ -118,8 +125,15 @@ if {[catch {repair_design -verbose} message]} {
   utl::warn FLW 977 "The slew repair stopped and keeps the moves made before: $message"
 }
 
-# Setup paths that the route left short are sized and buffered on the routed parasitics next.
-eco_repair setup -setup -setup_margin 0 -verbose
+# Drivers whose pins the slew repair left over the limit are made stronger (flow/top/slew_drivers.tcl).
+source flow/top/slew_drivers.tcl
+slew_drivers [expr {[info exists ::env(ECO_SLEW_BOUND)] ? $::env(ECO_SLEW_BOUND) : 290.0}] 3
+
+# Setup paths that the route left short are sized and buffered on the routed parasitics next,
+# with a margin for the routes of the nets that the ECO changes, which the repair can only estimate
+# (run top-09: +0.1 ps by the ECO's count, -6.0 ps at sign-off, u_config.thresh[10] to
+# u_pattern.sample_bins[31]).
+eco_repair setup -setup -setup_margin 5 -verbose
 
 eco_repair hold -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 0 -verbose
 

@@ -80,6 +80,11 @@ proc slew_drivers {bound rounds} {
         set inst [$iterm getInst]
         if {[$iterm isOutputSignal]} {
           set driver $inst
+        } elseif {[[$inst getMaster] isBlock]} {
+          # A macro's input is held to its own Liberty's limits, if any, not to the cells' 320 ps:
+          # in a trial on run top-09 a BUFx12f drove a tile's scan input 369 ps, which sign-off
+          # did not count.
+          continue
         }
         set name "[string map {\\ {}} [$inst getName]]/[[$iterm getMTerm] getName]"
         set slew [get_property [get_pins $name] slew_max]

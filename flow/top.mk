@@ -31,7 +31,7 @@ TILE_VIEW_SLOW = VIEW_SOURCE=$(TILE_RESULTS)/$(TILE_VIEW_STAGE).odb
 TILE_VIEW_FAST = $(TILE_VIEW_SLOW)
 endif
 
-.PHONY: top-tile-views top-synth top-floorplan top-place top-cts top-route top-eco top-finish top-gds \
+.PHONY: top-tile-views top-synth top-floorplan top-place top-cts top-route top-eco top-eco2 top-finish top-gds \
   top-reports top-picture top-clean
 
 top-tile-views: $(TOP_VIEWS)/fakeregfile_32x46_fast.lib
@@ -72,17 +72,31 @@ top-cts: | $(TOP_RESULTS)/3_place.odb
 top-route: | $(TOP_RESULTS)/4_cts.odb
 	$(TOP_ORFS) do-route NUM_CORES=12
 
+# The routed ECO runs twice. The first pass can only estimate the nets that it routes again, and in
+# run top-10 sign-off found on them 9 slew misses (a hold buffer and a clone among the drivers) and
+# setup -2.2 ps where the pass had counted +5.0 ps, so a second pass repairs on their extracted
+# parasitics. A pass whose router stops on a pin without access (DRT-1231) runs again with that
+# pin's net routed anew.
+TOP_ECO_PASS = \
+  $(TOP_ORFS) run RUN_SCRIPT=flow/top/eco_extract.tcl RUN_LOG_NAME_STEM=$(2)_extract ECO_INPUT=$(1) ECO_STEM=$(2) && \
+  rm -f $(TOP_RESULTS)/$(2)_reroute.txt && \
+  for try in 1 2 3 4; do \
+    $(TOP_ORFS) run RUN_SCRIPT=flow/top/eco.tcl RUN_LOG_NAME_STEM=$(2) NUM_CORES=8 \
+      ECO_INPUT=$(1) ECO_STEM=$(2) ECO_OUTPUT=$(3) \
+      ECO_REROUTE_PINS=$(abspath $(TOP_RESULTS))/$(2)_reroute.txt && exit 0; \
+    pin=$$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' \
+      $(TOP_WORK)/logs/asap7/gabbro_sdm/base/$(2).log | tail -1); \
+    [ -n "$$pin" ] || exit 1; \
+    echo "$$pin" >> $(TOP_RESULTS)/$(2)_reroute.txt; \
+  done; exit 1
+
 top-eco: | $(TOP_RESULTS)/5_route.odb
-	$(TOP_ORFS) run RUN_SCRIPT=flow/top/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
-	rm -f $(TOP_RESULTS)/5_4_eco_reroute.txt
-	for try in 1 2 3 4; do \
-	  $(TOP_ORFS) run RUN_SCRIPT=flow/top/eco.tcl RUN_LOG_NAME_STEM=5_4_eco NUM_CORES=8 \
-	    ECO_REROUTE_PINS=$(abspath $(TOP_RESULTS))/5_4_eco_reroute.txt && exit 0; \
-	  pin=$$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' \
-	    $(TOP_WORK)/logs/asap7/gabbro_sdm/base/5_4_eco.log | tail -1); \
-	  [ -n "$$pin" ] || exit 1; \
-	  echo "$$pin" >> $(TOP_RESULTS)/5_4_eco_reroute.txt; \
-	done; exit 1
+	$(call TOP_ECO_PASS,5_3_fillcell.odb,5_4_eco,5_4_eco.odb)
+	$(call TOP_ECO_PASS,5_4_eco.odb,5_5_eco,5_route.odb)
+
+# The second pass alone, on the database that a first pass wrote.
+top-eco2: | $(TOP_RESULTS)/5_4_eco.odb
+	$(call TOP_ECO_PASS,5_4_eco.odb,5_5_eco,5_route.odb)
 
 top-finish: | $(TOP_RESULTS)/5_route.odb
 	$(TOP_ORFS) do-finish

@@ -113,7 +113,7 @@ for stage in tile-views synth floorplan place cts route eco finish gds; do
       flow/common/post_cts.tcl"; output=$TOP_RESULTS/4_cts.odb ;;
     route) files="flow/top/pre_grt.tcl flow/top/grt_layers.tcl flow/top/post_grt.tcl"; output=$TOP_RESULTS/5_route.odb ;;
     eco) files="flow/top/eco.tcl flow/top/hold_left.tcl flow/top/slew_drivers.tcl flow/top/eco_extract.tcl flow/common/scan_out_buffers.tcl"
-      output=$TOP_RESULTS/5_4_eco.spef ;;
+      output=$TOP_RESULTS/5_5_eco.spef ;;
     finish) files="flow/top/layer_rc.tcl"; output=$TOP_RESULTS/6_final.odb ;;
     gds) files=""; output=$TOP_RESULTS/6_final.gds ;;
   esac

@@ -2,10 +2,12 @@
 # On the routed database, with the routed wires' own parasitics at each corner: scan outputs that
 # still lack a port buffer get one, clock leaves whose slew is high get a stronger driver, and
 # hold misses that the detailed route left are repaired. Unchanged cells are locked around
-# legalization, so only new and resized cells move, and only their nets are routed again. It starts
-# from the routed and filled database (5_3_fillcell.odb) and writes 5_route.odb, so it can run again.
+# legalization, so only new and resized cells move, and only their nets are routed again. It runs in
+# two passes (flow/top.mk): ECO_INPUT is the routed and filled database that a pass starts from,
+# ECO_STEM names its parasitics, guides and report, and ECO_OUTPUT is what it writes, so that each
+# pass can run again.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_3_fillcell.odb 5_route.sdc
+load_design $::env(ECO_INPUT) 5_route.sdc
 # The flow's steps each set the don't-use list; loading a database does not. Without it, the ECO of
 # run top-09 took HB4xp67 for its 465 hold buffers and HB1xp67 for 18 slew repair buffers on the
 # configuration inputs' long wires, where one drove 41 fF with 791 ps of slew (setup -162 ps).
@@ -16,7 +18,7 @@ set block [ord::get_db_block]
 # The routed wires' parasitics, extracted in a session of their own (flow/top/eco_extract.tcl).
 proc eco_read_spef {} {
   foreach corner {slow fast} {
-    read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco.spef
+    read_spef -corner $corner $::env(RESULTS_DIR)/$::env(ECO_STEM).spef
   }
 }
 # The flow has erased SDC_FILE; the port budgets need the built tree. The SDC takes its port
@@ -203,18 +205,18 @@ foreach net [dict values $reroute] {
 utl::info FLW 974 "[dict size $reroute] nets routed again"
 global_route -end_incremental
 # Back to the top's range (flow/top/grt_layers.tcl) before the detailed route.
-write_guides $::env(RESULTS_DIR)/5_4_eco.guide
-grt_layers_check $::env(RESULTS_DIR)/5_4_eco.guide
+write_guides $::env(RESULTS_DIR)/$::env(ECO_STEM).guide
+grt_layers_check $::env(RESULTS_DIR)/$::env(ECO_STEM).guide
 grt_layers_restore
 
 # If the router still stops on a pin without access, flow/top.mk adds the pin to ECO_REROUTE_PINS
-# and runs the stage again; 5_route.odb is written only at the end.
+# and runs the pass again; its output is written only at the end.
 # Twenty passes: in run top-06 the main route held 62 violations at the north pins from its fifth
 # pass to its last (64), which the ECO's changes do not touch.
-detailed_route -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -verbose 1 -droute_end_iter 20
+detailed_route -output_drc $::env(REPORTS_DIR)/$::env(ECO_STEM)_drc.rpt -verbose 1 -droute_end_iter 20
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
 
-write_db $::env(RESULTS_DIR)/5_route.odb
+write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)

@@ -423,7 +423,8 @@ Flow settings
   the ECO before its detailed route, the range goes back to M7, which the
   detailed router reads from the database, and a check stops the stage if any
   guide lies above M7 (flow/top/post_grt.tcl).
-- A routed ECO stage (``make top-eco``) extracts the routed parasitics in a
+- A routed ECO stage (``make top-eco``) runs in two passes. Each extracts the
+  routed parasitics in a
   session of its own (extraction drops the router's patches from the database
   in memory), then, with them read at both corners, buffers scan outputs that
   lack a port buffer, gives clock leaf drivers whose register pins see more
@@ -442,7 +443,11 @@ Flow settings
   (``EST-0027``), and in run top-09 it left 18 pins over the limit on the
   routed parasitics, hence the driver step. The setup margin stands for the
   nets that the ECO routes again, which the repair only estimates (run top-09:
-  +0.1 ps by the ECO's count, -6.0 ps at sign-off). The first
+  +0.1 ps by the ECO's count, -6.0 ps at sign-off). For the same reason the
+  second pass starts from the first's routed database and repairs again on
+  the extracted wires of what the first changed: in run top-10, with one pass,
+  sign-off found setup -2.2 ps where the pass had counted +5.0 ps, and 9 slew
+  misses on nets that the pass had put in or routed again. The first
   ECO of run top-09 ran without it and put HB1xp67 delay cells on the
   configuration inputs' long wires as slew repair buffers (one drove 41 fF
   with 791 ps of slew, and setup fell to -162 ps in the flow's final report). Unchanged cells

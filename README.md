@@ -13,53 +13,41 @@ hardened tile `sdm_tile`.
 
 ![routed top](runs/top_routed.png)
 
-The routed top of run top-08 (cell outlines by kind: tiles, register files, flops, buffers,
+The routed top of run top-10 (cell outlines by kind: tiles, register files, flops, buffers,
 logic; drawn by flow/top/picture.py from its final DEF without nets and fill).
 
 ## Status
 
-Not signed off. The tile signs off (SIGNOFF PASS, run tile-05, again in the
-`make signoff` run of top-08). The top of record is now run top-08, built by
-`make signoff RECORD=1` at commit 8418e2e from synthesis to GDS: its sign-off
-run gave SIGNOFF FAIL with 26 checks passed, where slack, clocks and record
-failed only on their stale pending rows (now removed). Setup (+3.7 ps at SS),
-hold (+2.2 ps at FF), clock slew at TT (57.8 ps), port-register skew,
-routing, DRC, LVS and the static drop (1.42% on VDD, 1.53% on VSS) pass. Open:
-slew at 99 pins at SS (3 at TT, 1 at FF), on the north and south pin nets,
-which cross the tiles on M7 with no place for a buffer; and, among the own
-scripts, clk_dsp's insertion and skew across the hierarchy. Every failing
-item stood in signoff/pending with its figure; the sign-off rows there now
-give top-09's. The table's top figures come
-from run top-08 (commit 8418e2e) and the tile's from run tile-05 (commit
-af30021).
+Not signed off. The tile signs off (SIGNOFF PASS, run tile-05). The top of
+record is now run top-10 (runs/top-10-eco-on-routed-parasitics.rst), built
+with the make targets from top-09's floorplan: placement, tree and routing
+at commit cbf589f, its routed ECO at commit d1f4b32 (one pass), then finish
+and GDS. Its sign-off run (`signoff run --record` at d1f4b32) gave SIGNOFF
+FAIL with 26 checks passed. Structure failed only on its stale pending row
+(removed since). Two items are open. Setup is -2.2 ps at SS at 2 endpoints
+(`u_config.thresh[10]` into `u_pattern.sample_bins[31]`), and 9 pins break
+the 320 ps slew limit at SS (worst 375.8 ps), all on long nets of the edge
+strips' input buffers into the spine. Hold (+0.2 ps at SS, +3.3 ps at FF),
+clock slew at TT (47.8 ps), port-register skew (32.5 ps), routing, DRC, LVS
+and the static drop (1.52%) pass. Among the own scripts, clk_dsp's insertion
+(729.7 ps) and skew (143.9 ps) across the hierarchy and flat timing at SS
+(setup -2.2 ps, hold -0.5 ps) fail. Every failing item stands in
+signoff/pending with its figure, and runs/signoff.csv holds top-10's figures.
 
-The latest top run is top-09 (runs/top-09-edge-strips.rst), built with the
-make targets at commits 44d110d and 1f9d364 and signed off with `signoff run
---record`; it is not the top of record. It puts every north and south
-port's buffer in an edge strip of three rows at the die edge, at its pin, and
-a root buffer there for each clock, so that no port net crosses a tile behind
-the integration's driver. Its sign-off gave slew misses at SS down from 99 to
-16 (worst 358.3 ps; none at TT or FF) and passed the clock checks, but
-failed structure on a naming fault of the new port buffers (the buffer's
-output took the port's name, so it drove the input port and its own input
-stood undriven, on both clocks and `scan_in[32]` to `scan_in[35]`), setup
-(-6.0 ps at SS, 6 endpoints) and hold (-11.6 ps at SS, -8.7 ps at FF, the
-configuration inputs). The fault is fixed in flow/top/edge_buffers.tcl
-(commit b6e8865) but not yet run; the own scripts that read the netlist did
-not run on top-09. runs/signoff.csv holds top-09's figures, written by its
-`--record` run; the table below stays on top-08.
+What top-10 changed against top-09 (runs/top-09-edge-strips.rst): the edge
+buffers keep each port on its own net, which fixed top-09's structure fault.
+The routed ECO reads the routed parasitics before the SDC, whose port budgets
+count from the mean clock arrival measured when it is read; read the other
+way, it had counted +11.9 ps of hold at the configuration inputs where the
+routed wires give -12.7 ps. It also makes stronger every driver whose pins
+the slew repair leaves over 290 ps, and repairs setup with a 5 ps margin.
+Slew misses at SS fell from 16 to 9, and hold from -11.6 ps to +0.2 ps.
 
-What top-08 changed against top-07: the global router had counted M7 as
-blocked over all eight tiles, since the tile's abstract obstructs M6 and M7
-was the top of its range, so the north and south nets ran round by the die
-edge, up to 200 um, and the repair buffered them along that path (top-07's
-setup misses and 531 slew misses). Global routing now has M8 in its range at
-no capacity and the range goes back to M7 for the detailed route. The
-register files' clock pins hang on buffers of their own, and registers far
-from their leaf's driver move to a nearer leaf of their tree (clock slew at
-TT 85.0 ps in top-07). The ECO's setup repair found nothing to repair, so
-its stop of top-07 (`RSZ-0074`) did not come up
-(runs/top-08-m7-over-the-tiles.rst).
+The routed ECO now runs in two passes (commit 9747388): the second starts
+from the first's routed database and repairs again on the extracted wires of
+what the first changed. It has not been through a complete run; its first
+try on top-10's database was ended by the kernel for lack of memory, beside
+the own scripts.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -75,22 +63,22 @@ its stop of top-07 (`RSZ-0074`) did not come up
 | tile clock skew and latency | 100 ps, 595 ps | 22 ps, 274 ps | tile-05 |
 | tile utilization | 52% final | 51.9% | tile-05 |
 | tile static IR drop | at most 0.8% | 0.179% | tile-05 |
-| top setup, SS and FF | slack at least 0 | +3.7 ps at SS (update_old[31] in the estimator) | top-08 |
-| top hold | slack at least 0 | +2.2 ps at FF, +11.4 ps at SS | top-08 |
-| top slew | 320 ps | 448.1 ps, 99 pins at SS (north and south pin nets over the tiles); 3 at TT, 1 at FF | top-08 |
-| top port-register skew | 45.5 ps | 32.1 ps at SS (passes) | top-08 |
-| top clock slew at TT | 60 ps | 57.8 ps (passes) | top-08 |
-| top static IR drop | at most 1.6% | 1.53% on VSS, 1.42% on VDD (passes) | top-08 |
-| top DRC, LVS, routing | clean | clean | top-08 |
-| top power on the workload | | 185.6 mW | top-08 |
-| flat timing across the hierarchy | slack at least 0 | setup -29.7 ps SS (scan_in[0]), +137.2 ps FF; hold -1.5 ps SS, -4.2 ps FF (guard_s_q) | scripts/flat_sta.tcl on top-08 |
-| clk_dsp across the hierarchy | 595 ps, 100 ps | 764.4 ps, 163.2 ps | scripts/clock_report.tcl on top-08 |
-| SLVT share | at most 32% of cells | tile 16.2%, top 7.9%, block 15.3% | scripts/utilization.tcl on tile-05 and top-08 |
-| idle against full-load power | at most 15% | 1.8% (6.0 of 338.0 mW, own window) | scripts/power_ratio.py on top-08 |
-| scan shift through every chain | all pass | 36 chains pass | scripts/scan_shift.py on the final netlists of tile-05 and top-08 |
+| top setup, SS and FF | slack at least 0 | -2.2 ps at SS (u_pattern.sample_bins[31], 2 endpoints), +159.2 ps at FF | top-10 |
+| top hold | slack at least 0 | +0.2 ps at SS, +3.3 ps at FF | top-10 |
+| top slew | 320 ps | 375.8 ps, 9 pins at SS (strip input buffers' nets into the spine); none at TT or FF | top-10 |
+| top port-register skew | 45.5 ps | 32.5 ps at SS (passes) | top-10 |
+| top clock slew at TT | 60 ps | 47.8 ps (passes) | top-10 |
+| top static IR drop | at most 1.6% | 1.52% on VSS (passes) | top-10 |
+| top DRC, LVS, routing | clean | clean | top-10 |
+| top power on the workload | | 186.1 mW | top-10 |
+| flat timing across the hierarchy | slack at least 0 | setup -2.2 ps SS, +158.5 ps FF; hold -0.5 ps SS (configuration inputs), +1.4 ps FF | scripts/flat_sta.tcl on top-10 |
+| clk_dsp across the hierarchy | 595 ps, 100 ps | 729.7 ps, 143.9 ps | scripts/clock_report.tcl on top-10 |
+| SLVT share | at most 32% of cells | tile 16.2%, top 8.0%, block 15.3% | scripts/utilization.tcl on tile-05 and top-10 |
+| idle against full-load power | at most 15% | 1.8% (6.0 of 338.0 mW, own window) | scripts/power_ratio.py on top-08 (not run on top-10) |
+| scan shift through every chain | all pass | 36 chains pass | scripts/scan_shift.py on the final netlists of tile-05 and top-10 |
 
 The static drop maps from the sign-off runs' voltage files are
-runs/tile_ir_map.png (run tile-05) and runs/top_ir_map.png (run top-08).
+runs/tile_ir_map.png (run tile-05) and runs/top_ir_map.png (run top-10).
 
 `make signoff` runs a stage again only when its inputs' content has changed
 (each stage's stamp hashes the stage before and its own files; until commit

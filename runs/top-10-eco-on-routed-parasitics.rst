@@ -118,9 +118,10 @@ Own scripts
 - Flat timing (scripts/flat_sta.tcl): setup -2.2 ps at SS at 3 endpoints
   (the pattern unit's bins), +158.5 ps at FF; hold -0.5 ps at SS at 2
   configuration input registers, +1.4 ps at FF.
-- The power ratio was stopped in its first minutes: its gate-level compile
-  (10.7 GB) beside flat timing and the ECO's second pass ran the machine out
-  of memory, and the kernel ended the ECO (below). It was not run on top-10.
+- The power ratio was not run on top-10. Its gate-level compile (10.7 GB),
+  flat timing and a first try of the ECO's second pass on this database ran
+  the machine out of memory, and the kernel ended the ECO; the power ratio
+  was then stopped in its fifth minute so that the ECO could run again.
 - The IR map was drawn from this run's voltage files.
 
 Open after this run

@@ -32,7 +32,7 @@ clock slew at TT (47.8 ps), port-register skew (32.5 ps), routing, DRC, LVS
 and the static drop (1.52%) pass. Among the own scripts, clk_dsp's insertion
 (729.7 ps) and skew (143.9 ps) across the hierarchy and flat timing at SS
 (setup -2.2 ps, hold -0.5 ps) fail. Every failing item stands in
-signoff/pending with its figure, and runs/signoff.csv holds top-10's figures.
+signoff/pending with its figure, now top-11's for the sign-off items.
 
 What top-10 changed against top-09 (runs/top-09-edge-strips.rst): the edge
 buffers keep each port on its own net, which fixed top-09's structure fault.
@@ -45,9 +45,14 @@ Slew misses at SS fell from 16 to 9, and hold from -11.6 ps to +0.2 ps.
 
 The routed ECO now runs in two passes (commit 9747388): the second starts
 from the first's routed database and repairs again on the extracted wires of
-what the first changed. It has not been through a complete run; its first
-try on top-10's database was ended by the kernel for lack of memory, beside
-the own scripts.
+what the first changed. Run top-11 (runs/top-11-second-eco-pass.rst) is
+top-10's database after that second pass, signed off with `--record`, so
+runs/signoff.csv now holds top-11's figures. Its sign-off gave SIGNOFF FAIL.
+Setup passes (+2.2 ps at SS), slew misses fell to 5 (worst 354.4 ps), and
+hold missed by 1.9 ps at one configuration input at SS. Three groups stopped
+with an error because its work area lacked the synthesized netlist; they
+passed in a `--only` run once the file was in place. The own scripts were
+not run on top-11, and the table below stays on top-10.
 
 | target | limit | measured | run |
 |---|---|---|---|

@@ -23,6 +23,7 @@ for each run that decided something.
 | top-08 | gabbro_sdm | built by make signoff from synthesis to GDS after its routed ECO, sign-off run (FAIL on three stale pending rows; open: electrical) | +3.7 | 0 | +2.2 at FF | 0 | 0 (router), 0 (deck) | 8,785 own cells | top-08-m7-over-the-tiles.rst |
 | top-09 | gabbro_sdm | edge strips; GDS after its second routed ECO (the first ran without the don't-use list), sign-off run (FAIL: structure on the edge buffers' naming fault, slack; open: electrical) | -6.0 | -16 | -11.6 at SS, -8.7 at FF | 0 | 0 (router), 0 (deck) | 8,937 own cells | top-09-edge-strips.rst |
 | top-10 | gabbro_sdm | built by the make targets from top-09's floorplan with the naming fix; GDS after its routed ECO (one pass, on the routed parasitics read before the SDC), sign-off run (FAIL: structure on its stale pending row; open: slack, electrical) | -2.2 | -4 | +0.2 at SS, +3.3 at FF | 0 | 0 (router), 0 (deck) | 8,955 own cells | top-10-eco-on-routed-parasitics.rst |
+| top-11 | gabbro_sdm | top-10's database after the ECO's second pass, GDS, sign-off run (FAIL: slack on one hold endpoint; size, equiv and gatesim stopped on the missing synthesized netlist and passed in a --only run; open: electrical) | +2.2 | 0 | -1.9 at SS | 0 | 0 (router), 0 (deck) | 8,957 own cells | top-11-second-eco-pass.rst |
 
 Hold is not timed before the clock tree. From tile-03 on, slack is sign-off's,
 on extracted parasitics with propagated clocks.

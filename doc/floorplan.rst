@@ -447,7 +447,9 @@ Flow settings
   second pass starts from the first's routed database and repairs again on
   the extracted wires of what the first changed: in run top-10, with one pass,
   sign-off found setup -2.2 ps where the pass had counted +5.0 ps, and 9 slew
-  misses on nets that the pass had put in or routed again. The first
+  misses on strip input nets that had been under 290 ps before it, with the
+  same cells in the same places. In run top-11 the second pass took setup to
+  +2.2 ps and the slew misses to 5. The first
   ECO of run top-09 ran without it and put HB1xp67 delay cells on the
   configuration inputs' long wires as slew repair buffers (one drove 41 fF
   with 791 ps of slew, and setup fell to -162 ps in the flow's final report). Unchanged cells

@@ -73,9 +73,9 @@ top-route: | $(TOP_RESULTS)/4_cts.odb
 	$(TOP_ORFS) do-route NUM_CORES=12
 
 # The routed ECO runs twice. The first pass can only estimate the nets that it routes again, and in
-# run top-10 sign-off found on them 9 slew misses (a hold buffer and a clone among the drivers) and
-# setup -2.2 ps where the pass had counted +5.0 ps, so a second pass repairs on their extracted
-# parasitics. A pass whose router stops on a pin without access (DRT-1231) runs again with that
+# run top-10 sign-off found setup -2.2 ps where the pass had counted +5.0 ps, and 9 slew misses on
+# strip input nets that had been under the bound before it, so a second pass repairs on the
+# extracted parasitics of the first's routes. A pass whose router stops on a pin without access (DRT-1231) runs again with that
 # pin's net routed anew.
 TOP_ECO_PASS = \
   $(TOP_ORFS) run RUN_SCRIPT=flow/top/eco_extract.tcl RUN_LOG_NAME_STEM=$(2)_extract ECO_INPUT=$(1) ECO_STEM=$(2) && \

@@ -38,7 +38,7 @@ What top-10 changed against top-09 (runs/top-09-edge-strips.rst): the edge
 buffers keep each port on its own net, which fixed top-09's structure fault.
 The routed ECO reads the routed parasitics before the SDC, whose port budgets
 count from the mean clock arrival measured when it is read; read the other
-way, it had counted +11.9 ps of hold at the configuration inputs where the
+way, on top-09's database, it counted +11.9 ps of hold at a configuration input where the
 routed wires give -12.7 ps. It also makes stronger every driver whose pins
 the slew repair leaves over 290 ps, and repairs setup with a 5 ps margin.
 Slew misses at SS fell from 16 to 9, and hold from -11.6 ps to +0.2 ps.

@@ -118,10 +118,26 @@ set regfile_nets [regfile_clocks_up 30.0]
 # cells set dont_touch; with the global route started after the repair instead, the router's change
 # tracking crashed on the first resized cell. So a repair that stops keeps the moves that it made,
 # the stop is reported as a warning with its message, and the stage goes on to legalize and route.
+# On a routed database repair_timing takes each net's shape from the global route, and the moves
+# that rebuild a net from it (buffering, buffer removal, cloning, load splitting) stop at such a
+# net. In run top-13 both passes stopped there (net18453 in the first, at -16.4 ps; _00011_ in
+# the second, at -15.7 ps), and sign-off read -23.4 ps. A setup repair that stops therefore goes on
+# with the moves that keep every net's shape: threshold voltage, size and pin swaps. In trials of
+# the two passes on top-13's databases, stopped before the detailed route, this took both from
+# -32.0 and -24.2 ps to +5.1 and +5.2 ps by the repair's own count.
 proc eco_repair {what args} {
   if {[catch {repair_timing {*}$args} message]} {
     utl::warn FLW 976 "The $what repair stopped and keeps the moves made before: $message"
+    return 0
   }
+  return 1
+}
+proc eco_repair_setup {args} {
+  if {[eco_repair setup {*}$args]} {
+    return
+  }
+  utl::info FLW 964 "The setup repair goes on by threshold voltage, size and pin swaps only"
+  eco_repair "setup (sizing)" {*}$args -sequence "vt_swap,sizeup,swap"
 }
 # SLEW
 # Drivers of pins over the bound are made stronger first, while every net still has its routed
@@ -137,7 +153,10 @@ proc eco_repair {what args} {
 # top-08, without this repair, the misses that were not on port nets were a net of 125 um along
 # the spine and two flops' inverters with their loads.
 source flow/top/slew_drivers.tcl
-set slew_bound [expr {[info exists ::env(ECO_SLEW_BOUND)] ? $::env(ECO_SLEW_BOUND) : 290.0}]
+# The bound leaves 70 ps for nets that the detailed route changes: in run top-13 the second pass
+# saw the strip input buffer input285 (BUFx2) under 290 ps, and sign-off read 336 ps at its load
+# u_config.request_data[12] once the route had changed its wire.
+set slew_bound [expr {[info exists ::env(ECO_SLEW_BOUND)] ? $::env(ECO_SLEW_BOUND) : 250.0}]
 slew_drivers $slew_bound 3
 
 if {[catch {repair_design -verbose} message]} {
@@ -151,7 +170,7 @@ slew_drivers $slew_bound 3
 # with a margin for the routes of the nets that the ECO changes, which the repair can only estimate
 # (run top-09: +0.1 ps by the ECO's count, -6.0 ps at sign-off, u_config.thresh[10] to
 # u_pattern.sample_bins[31]).
-eco_repair setup -setup -setup_margin 5 -verbose
+eco_repair_setup -setup -setup_margin 5 -verbose
 
 eco_repair hold -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 0 -verbose
 

@@ -177,6 +177,29 @@ eco_repair hold -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 0 -ve
 source flow/top/hold_left.tcl
 hold_left 0.0 4
 
+# The nets of new and resized cells are routed again, and the route can make them much faster
+# than the repair's estimate: in run top-14 the second pass made the strip input buffers input283
+# and input297 stronger for slew and counted +16.4 and +11.1 ps of hold at their loads
+# u_config.request_data[10] and [23]; routed, sign-off read -19.9 and -7.7 ps. Endpoints on those
+# nets keep a wider margin.
+set changed_nets {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$iterm isOutputSignal]} {
+      dict set changed_nets [string map {\\ {}} [$net getName]] 1
+    }
+  }
+}
+set eco_changed_hold [expr {[info exists ::env(ECO_CHANGED_HOLD)] ? $::env(ECO_CHANGED_HOLD) : 45.0}]
+if {[dict size $changed_nets]} {
+  hold_left $eco_changed_hold 2 $changed_nets
+}
+
 eco_report "after repair, before routing"
 
 # Resized and upsized cells grew in place over their locked neighbours (seven overlaps stopped run

@@ -8,7 +8,8 @@
 # its setup slack can take the buffer (60 ps). Sourced by flow/top/eco.tcl. In a trial on run top-09's
 # global-route database with placement parasitics (a bound of 3 ps, one round) it buffered 1,639
 # endpoints and left 8 for their setup slack.
-proc hold_left_pins {limit} {
+# With NETS (a dict keyed by net name) only endpoints whose own net is among them count.
+proc hold_left_pins {limit {nets {}}} {
   set pins {}
   foreach path [find_timing_paths -path_delay min -group_path_count 10000 -endpoint_path_count 1 \
                   -slack_max $limit] {
@@ -17,16 +18,21 @@ proc hold_left_pins {limit} {
     if {[string first / [get_full_name $pin]] < 0} {
       continue
     }
+    if {[dict size $nets] && ![dict exists $nets [string map {\\ {}} [get_full_name [get_nets -of_objects $pin]]]]} {
+      continue
+    }
     lappend pins [list $pin [get_property $path slack]]
   }
   return $pins
 }
-# hold_left LIMIT ROUNDS: endpoints below LIMIT ps of hold slack, for at most ROUNDS rounds.
-proc hold_left {limit rounds} {
+# hold_left LIMIT ROUNDS ?NETS?: endpoints below LIMIT ps of hold slack, for at most ROUNDS
+# rounds; with NETS, only endpoints on those nets.
+set ::hold_left_count 0
+proc hold_left {limit rounds {nets {}}} {
   set hold_cell [lindex [get_lib_cells */BUFx2_ASAP7_75t_R] 0]
   set hold_added 0
   for {set round 0} {$round < $rounds} {incr round} {
-    set left [hold_left_pins $limit]
+    set left [hold_left_pins $limit $nets]
     if {![llength $left]} {
       break
     }
@@ -44,9 +50,12 @@ proc hold_left {limit rounds} {
         utl::warn FLW 978 [format "Hold at %s (%.1f ps) left: its setup slack is %.1f ps" $name $slack $setup]
         continue
       }
+      # Names carry the pass and a count over every call, so that no two buffers share one.
+      set buffer_name [format "%s_hold_%d" $::env(ECO_STEM) $::hold_left_count]
       insert_buffer -buffer_cell $hold_cell -load_pins [list $pin] \
-        -buffer_name eco_hold_$hold_added -net_name eco_hold_net_$hold_added
-      utl::info FLW 979 [format "Hold at %s (%.1f ps): buffer eco_hold_%d" $name $slack $hold_added]
+        -buffer_name $buffer_name -net_name ${buffer_name}_net
+      utl::info FLW 979 [format "Hold at %s (%.1f ps): buffer %s" $name $slack $buffer_name]
+      incr ::hold_left_count
       incr hold_added
       incr added
     }
@@ -54,6 +63,6 @@ proc hold_left {limit rounds} {
       break
     }
   }
-  utl::info FLW 984 "$hold_added buffers on hold endpoints that the repair left"
+  utl::info FLW 984 "$hold_added buffers on hold endpoints below $limit ps"
   return $hold_added
 }

@@ -27,19 +27,25 @@ Its flat clock report misses clk_dsp's insertion and skew limits (697.0 ps
 against 595, 111.2 ps against 100), and the cell counts stand over the
 requirement's estimates (signoff/pending).
 
-Run top-13 (runs/top-13-make-signoff-at-a605b38.rst) is `make signoff
-RECORD=1` at commit a605b38, the first build of the top by `make signoff`
-since top-08; the tile's stages were not run again, their inputs' content
-being unchanged since tile-05. It ended `16 passed, 3 failed, 8 stages not
-run again`. The tile's sign-off run passed. The top's gave SIGNOFF FAIL with
-27 checks passed: setup -23.4 ps and hold -7.6 ps at SS, and one pin at
-336 ps of slew against 320. Both routed ECO passes had stopped their setup
-repair at a net whose global route missed a pin (RSZ-0074), which three
-trials of the pass did not get round. Flat timing fails on the same paths,
-and the clock report reads as top-12's (696.4 ps, 111.0 ps). These misses
-stand in signoff/pending with their figures. The run wrote top-13's figures
-to runs/signoff.csv; its top rows were put back to top-12's, so that the
-record check compares against the signed-off database.
+Run top-14 (runs/top-14-eco-sizing-fallback.rst) is the latest `make
+signoff RECORD=1`, at commit 0361e44 (branch top-14-release; the same change is f4ed3d7 here): top-13's commit a605b38 with the routed
+ECO changed, so only the ECO and the stages after it ran again (2 h 46 min).
+It ended `10 passed, 3 failed, 14 stages not run again`. The tile's sign-off
+run passed again. The top's gave SIGNOFF FAIL with 27 checks passed, on hold
+alone: -19.9 ps at SS (-8.3 TT, -5.3 FF) at two configuration input
+registers, `u_config.request_data[10]` and `[23]`. Setup (+1.4 ps at SS),
+slew (worst 276.9 ps), DRC, LVS, IR drop and power pass. Where top-13's ECO
+passes had stopped their setup repair at a net whose global route missed a
+pin (RSZ-0074) and left setup at -23.4 ps, top-14's went on by threshold
+voltage, size and pin swaps. The hold misses sit on the two nets whose strip
+input buffers the second pass made stronger for slew and then routed again;
+the route made them faster than the pass's estimate. Since commit b2aa143
+the ECO keeps a 45 ps hold margin at endpoints of nets whose driver a pass added or
+resized; a trial of the pass took it, but no run has routed it. Flat timing
+fails on hold too (-18.5 ps SS, -6.1 ps FF), and the clock report reads
+695.6 ps and 110.0 ps. The misses stand in signoff/pending. The record's top
+rows stay top-12's. Run top-13 (runs/top-13-make-signoff-at-a605b38.rst) was
+the `make signoff` before it, at a605b38.
 
 The clock trees changed after top-13 (commits 0a2b7b5 to e7434c8, merged in
 d48ab01), to bring clk_dsp's insertion and skew under their limits: SLVT tree
@@ -93,7 +99,7 @@ runs/tile_ir_map.png (run tile-05) and runs/top_ir_map.png (run top-12).
 
 `make signoff` runs a stage again only when its inputs' content has changed
 (each stage's stamp hashes the stage before and its own files). Its latest
-run is top-13's, above.
+run is top-14's, above.
 
 The RTL is frozen (specification, RTL freeze) with both outlines: the tile at
 114.75 x 142.83 um and the top at 488.43 x 394.20 um.

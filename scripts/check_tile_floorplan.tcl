@@ -54,11 +54,19 @@ verdict scan_flops [expr {$flops == 0 && $scan_flops > 0}] \
 
 # SCAN CHAINS
 # Each chain is followed from its scan_in net through the SI pins. It must reach scan_out with every
-# scan flop used once, and the four chains must differ by at most one flop.
+# scan flop used once, and the four chains must differ by at most one flop. The chain may start
+# behind its input buffer (flow/common/scan_out_buffers.tcl).
 set lengths {}
 set chained 0
 for {set chain 0} {$chain < 4} {incr chain} {
   set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  foreach iterm [$net getITerms] {
+    set output [[$iterm getInst] findITerm Y]
+    if {[llength [$net getITerms]] == 1 && [string match BUF* [[[$iterm getInst] getMaster] getName]]
+        && $output ne "NULL"} {
+      set net [$output getNet]
+    }
+  }
   set length 0
   set ended 0
   while {$net ne "NULL" && $length <= $scan_flops} {

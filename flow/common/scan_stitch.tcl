@@ -172,6 +172,8 @@ utl::info FLW 945 "Stitched $stitched scan flops"
 
 source flow/common/scan_out_buffers.tcl
 buffer_scan_outputs $block
+set scan_inputs [buffer_scan_inputs $block]
+utl::info FLW 946 "Buffered [expr {[llength $scan_inputs] / 2}] scan inputs"
 
 # Cells added since the floorplan, such as placement buffers, get their supplies here.
 global_connect

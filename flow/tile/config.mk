@@ -52,5 +52,8 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/common/post_cts.tcl
 
 # REPAIR
+# In run tile-06 the repair at global route ended at -0.1 ps and the routed tile read -9.4 ps at
+# sign-off, so the repairs after the tree and at global route keep a margin.
+export SETUP_SLACK_MARGIN = 10
 # Flat timing at the top reads hold inside a tile a few ps worse than the tile alone.
 export HOLD_SLACK_MARGIN = 10

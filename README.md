@@ -62,8 +62,13 @@ placement (top-13 routed: 585.5 to 696.4 ps). Run tile-06
 (runs/tile-06-slvt-tree.rst) is the tile routed with them, by `make signoff
 LEVELS=tile` in a work area of its own: clock latency 197 ps against
 tile-05's 274, but SIGNOFF FAIL on setup -9.4 ps at one endpoint and on
-`scan_in[1]`, which meets logic with no buffer; both stand in
-signoff/pending. No top has been built on the new trees.
+`scan_in[1]`, which meets logic with no buffer. Run tile-07
+(runs/tile-07-scan-input-buffers.rst) adds a buffer at each `scan_in` when
+the chains are stitched, and a 10 ps setup margin to the tile's repairs: its
+build at commit b1d695d passes every sign-off check but setup, -2.4 ps at the
+one path where tile-06 read -9.4 ps (signoff/pending); a first build of the
+run, whose buffers left the port on the wrong net, read +4.3 ps there. No top
+has been built on the new trees.
 
 | target | limit | measured | run |
 |---|---|---|---|

@@ -114,7 +114,10 @@ TOP_RESULTS=build/top/results/asap7/gabbro_sdm/base
 TILE_STAGES="synth floorplan place cts route eco finish gds"
 tile_stage() {
   case $1 in
-    synth) files="design.json rtl flow/flow.mk flow/tile/config.mk flow/tile/sdm_tile.sdc"
+    # the tile's own RTL, as flow/tile/config.mk reads it; the top's synthesis takes all of rtl and
+    # the file list in design.json
+    synth) files="$(echo rtl/sdm_pkg.sv rtl/sdm_clock_gate.sv rtl/sdm_tile*.sv) flow/flow.mk
+        flow/tile/config.mk flow/tile/sdm_tile.sdc"
       output=$TILE_RESULTS/1_synth.odb ;;
     floorplan) files="flow/tile/floorplan.tcl flow/tile/pdn.tcl flow/common/scan_swap.tcl"
       output=$TILE_RESULTS/2_floorplan.odb ;;
@@ -132,7 +135,7 @@ TOP_STAGES="tile-views synth floorplan place cts route eco finish gds"
 top_stage() {
   case $1 in
     tile-views) files="flow/common/views.tcl flow/top.mk"; output=build/top/tile_views/sdm_tile_slow.lib ;;
-    synth) files="flow/top/config.mk flow/top/synth_keep.tcl flow/top/gabbro_sdm_flow.sdc flow/top/gabbro_sdm.sdc"
+    synth) files="rtl design.json flow/top/config.mk flow/top/synth_keep.tcl flow/top/gabbro_sdm_flow.sdc flow/top/gabbro_sdm.sdc"
       output=$TOP_RESULTS/1_synth.odb ;;
     floorplan) files="flow/top/floorplan.tcl flow/top/pdn.tcl flow/top/scan_flops.tcl flow/common/scan_swap.tcl"
       output=$TOP_RESULTS/2_floorplan.odb ;;

@@ -2,8 +2,8 @@
 # On the routed and filled database, with the routed wires' own parasitics at each corner
 # (flow/common/eco_extract.tcl): scan outputs that still lack a port buffer get one, and setup paths
 # that the detailed route left short are repaired by threshold voltage, size and pin swaps only,
-# which keep every net's shape. Unchanged cells are locked around legalization, so only resized and
-# new cells move, and only their nets are routed again.
+# which keep every net's shape. Nets over the slew limit are buffered. Unchanged cells are locked
+# around legalization, so only resized and new cells move, and only their nets are routed again.
 #
 # In run tile-07 the repairs after the tree and at global route kept a 10 ps setup margin and the
 # routed tile read -2.4 ps at sign-off, u_metric.y_outer[4] to u_distance.row_min[79], a path
@@ -22,6 +22,18 @@ set locked [eco_open_route {
 set scan_changed [buffer_scan_outputs $block]
 utl::info FLW 971 "Buffered [expr {[llength $scan_changed] / 2}] scan outputs"
 
+# SLEW
+# A net over the slew limit on the routed wires is buffered first. In run tile-09 the scan enable
+# nets of 91 row_min flops each, driven by a BUFx24, read up to 328 ps against 320 once routed,
+# where the global route's estimate had kept them under the limit. The repair finds the misses on
+# the routed parasitics and judges its own buffers by a wire load model, so it takes a margin
+# (ECO_SLEW_MARGIN, percent of the limit).
+set slew_margin [expr {[info exists ::env(ECO_SLEW_MARGIN)] ? $::env(ECO_SLEW_MARGIN) : 20}]
+if {[catch {repair_design -slew_margin $slew_margin -verbose} message]} {
+  utl::warn FLW 977 "The slew repair stopped and keeps the moves made before: $message"
+}
+
+# SETUP AND HOLD
 # The margin is the flow's own (SETUP_SLACK_MARGIN) and covers the routes of the resized cells'
 # nets, which the repair can only estimate. Hold is repaired after it, with a margin of its own
 # (ECO_HOLD_MARGIN), at endpoints that the faster cells brought under it.

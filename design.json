@@ -71,7 +71,8 @@
       "+test=table",
       "+test=corner",
       "+test=guard",
-      "+test=tile"
+      "+test=tile",
+      "+test=reset_overlap"
     ]
   },
   "spec": "doc/specification.rst",

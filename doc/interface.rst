@@ -160,7 +160,8 @@ both             both of the above
 
 After a clk_dsp reset, once the adaptation reset has also ended, the inverter
 writes the default entry to every bin. Until it lands a symbol gets LLRs of 0, and
-STATUS[3] is low. No port accepts a transfer while the logic behind it is in
+STATUS[3] is low. A default load that is pending or under way when an
+adaptation reset starts lands after that reset ends. No port accepts a transfer while the logic behind it is in
 reset, and every port accepts one in the first cycle after its ready rises.
 
 Order where requests meet

@@ -92,7 +92,7 @@ For a symbol ``x`` with bin ``b``, using entry ``b``:
 4. ``B(j) = qy_j' Myy qy_j - 2 qy_j' (w_2, w_3)`` with
    ``Myy = [[M22, M23], [M23, M33]]``
 5. ``C(i,j) = 2 qx_i' Mxy qy_j`` with ``Mxy = [[M02, M03], [M12, M13]]``
-6. ``D(i,j) = sat16((A(i) + B(j) + C(i,j)) >>> 2)``
+6. ``D(i,j) = (A(i) + B(j) + C(i,j)) >>> 2`` (21-bit signed)
 7. ``mx(i) = min_j D(i,j)`` and ``my(j) = min_i D(i,j)``
 8. for X bit ``n``: ``h0 = min mx(i)`` over ``i`` with bit ``n`` clear, ``h1``
    the same with the bit set; Y bits likewise from ``my``
@@ -102,6 +102,12 @@ For a symbol ``x`` with bin ``b``, using entry ``b``:
 ``D`` is the Mahalanobis distance ``(e - p)' M (e - p)`` in half-LSB units,
 less the term ``e' M e`` that every point shares, divided by 1024. A positive
 LLR favours a 0 bit. A symbol whose entry is not valid gets six LLRs of 0.
+
+No step limits ``D``, so every LLR is step 9 applied to the exact distances.
+With ``|e_a| <= 511`` and ``|M_ab| <= 512``, ``|w_a|`` is at most 65,408,
+``|A|`` and ``|B|`` at most 1,079,296 (an outer point) and ``|C|`` at most
+65,536, so ``|D| <= 556,032``. The distances and the minima therefore take
+21 bits, and ``h1 - h0`` takes 22.
 
 Estimator
 ---------

@@ -92,6 +92,18 @@ held transfers         the read and the item held through the reset are served
 statistics             restart from the default, checked through a freeze and its entries
 ====================== =============================================================
 
+A default load that is due or under way when the adaptation reset starts must
+land once that reset has ended, and only once. The ``reset_overlap`` run asserts
+``rst_fec_n`` after edge ``R + n``, where ``R`` is the first edge after the
+release of ``rst_dsp_n``, and also at a range of offsets after a LOAD_DEFAULTS
+write over tables of direct writes. Each input stays low for its minimum
+length, and nothing else moves. Within 300 cycles of the release of
+``rst_fec_n``, STATUS must show every bin valid (or, after LOAD_DEFAULTS, the
+inverter idle). As built the load stands 288 cycles after that release,
+counting the STATUS read. The run then requires the default entry's LLRs from
+every bin, all 16 of them probed, and TABLE_WRITES grown by exactly what the
+load after power-up counted. A lost load and a repeated one both fail.
+
 Runs
 ----
 
@@ -119,25 +131,33 @@ freeze         a configuration freeze at 20 offsets across a burst   frozen stat
                feedback stops; automatic freezes at FREEZE_COUNT     freezes covering exactly FREEZE_COUNT items
                0 to 4
 table          direct writes to the bin of every symbol, repeated    the exact landing edge of every write,
-               and to other bins, with gaps in ``sample_valid``      whole-entry updates, TABLE_WRITES
-corner         extreme entries and samples, LLR_SCALE 0 and 255,     LLR and distance saturation (both must
-               singular covariance, a copied component in each row,  occur), ERR_PIVOT, ERR_SKIP, kept entries,
-               MIN_COUNT 15 and 0, LEAK 0 and 7, COV_FLOOR 0,        reloaded defaults
-               PIVOT_FLOOR below 64, an empty freeze, LOAD_DEFAULTS
+               and to other bins, with gaps in ``sample_valid``,     whole-entry updates, TABLE_WRITES, every
+               then whole-table writes under symbols of all bins     lane and bin seen at a landing edge and
+                                                                     at the edge before it (must occur)
+corner         extreme entries and samples, LLR_SCALE 0 and 255,     saturated LLRs, and distances and bit
+               singular covariance, a copied component in each row,  metrics beyond 16 bits (all must occur),
+               MIN_COUNT 15 and 0, LEAK 0 and 7, COV_FLOOR 0,        ERR_PIVOT, ERR_SKIP, kept entries,
+               PIVOT_FLOOR below 64, an empty freeze, LOAD_DEFAULTS  reloaded defaults
 guard          every ``V`` and ``K`` on each side with a neighbour   bins through distinct entries in all 16
                model, valid vectors and 35 % gaps                    bins, ``guard_n_out`` and ``guard_s_out``
-tile           LLR_SCALE through every Booth digit window with       every LLR; after the idle reset, LLRs of 0
-               varied entry shifts, then a clk_dsp reset of idle     for at least 300 symbols ahead of the
-               tiles and symbols ahead of the default table          default table
+tile           four full-scale vectors on the default entry,         the four vectors' LLRs as worked by hand
+               full-scale samples on entries with large mantissas    and by the model, every LLR, bit metrics
+               and mean shifts and on a learned entry, LLR_SCALE     beyond 16 bits (must occur), and after the
+               through every Booth digit window with varied entry    idle reset LLRs of 0 for at least 300
+               shifts, then a clk_dsp reset of idle tiles and        symbols ahead of the default table
+               symbols ahead of the default table
+reset_overlap  ``rst_fec_n`` asserted 0 to 320 edges after the       STATUS within 300 cycles of the later
+               release of ``rst_dsp_n``, and 0 to 300 edges after    release, the default entry in all 16 bins,
+               a LOAD_DEFAULTS write                                 TABLE_WRITES up by one default load
 ============== ===================================================== ==========================================
 
-On the RTL the runs take 8.8 s together on one core of the shared machine.
+On the RTL the runs take 14.4 s together on one core of the shared machine.
 
-===== ======== ===== ========= ========= ========== ===== ====== ===== ====== =====
-run   workload idle  reset_dsp reset_fec reset_both cfg   freeze table corner guard
-===== ======== ===== ========= ========= ========== ===== ====== ===== ====== =====
-time  1.1 s    0.1 s 1.3 s     0.7 s     1.2 s      0.2 s 3.4 s  0.4 s 0.3 s  0.2 s
-===== ======== ===== ========= ========= ========== ===== ====== ===== ====== =====
+===== ======== ===== ========= ========= ========== ===== ====== ===== ====== ===== ===== =============
+run   workload idle  reset_dsp reset_fec reset_both cfg   freeze table corner guard tile  reset_overlap
+===== ======== ===== ========= ========= ========== ===== ====== ===== ====== ===== ===== =============
+time  1.7 s    0.1 s 1.4 s     0.9 s     1.9 s      0.2 s 3.4 s  1.4 s 0.3 s  0.5 s 0.9 s 1.7 s
+===== ======== ===== ========= ========= ========== ===== ====== ===== ====== ===== ===== =============
 
 The review cases are covered as follows.
 
@@ -181,7 +201,7 @@ The tile is checked through the top's bench, with the mutants placed in
 ====== ============= ================= =========
 level  all, of 30    control, of 20    survivors
 ====== ============= ================= =========
-top    29 caught     18 caught         3
+top    30 caught     18 caught         2
 tile   30 caught     19 caught         1
 ====== ============= ================= =========
 
@@ -208,16 +228,19 @@ the model as the other runs do.
   if STATUS[3] is already high after them, because the check then proves
   nothing.
 
-Four mutants stay as survivors.
+The ``table`` run ends with whole-table writes under symbols of every bin. It
+keeps writing until each lane and bin has been checked one edge before a
+landing and at the landing, with LLRs that differ between the old and the new
+entry, which takes 73 writes. A clock inverted at the gate of one entry, which
+makes that entry's writes land one edge early, is caught there.
 
-- ``sdm_config``: the reset value of the LOAD_DEFAULTS request inverted. The
-  request ends one cycle after the clk_dsp reset falls, which is always while
-  the adaptation reset is still high, and during that reset the inverter's
-  pending-defaults flag only follows the request. The flag is therefore low
-  when the adaptation reset ends and no second default load happens. The
-  ``table`` run writes entries right after the default load and uses them,
-  and it passes on the mutated RTL. No input that shows this mutant at a
-  port has been found.
+The reset value of the LOAD_DEFAULTS request inverted, in ``sdm_config``, is
+caught. The inverter keeps a pending default load through the adaptation
+reset, so the request held high gives a second load after every clk_dsp reset,
+and TABLE_WRITES shows it.
+
+Three mutants stay as survivors.
+
 - ``sdm_broadcast``: the reset term of the broadcast register's clock-gate
   enable inverted. Outside a reset the gate is then always open. In a reset
   it stays shut only while nothing loads and ``bus_valid`` is low, which is
@@ -232,8 +255,8 @@ Four mutants stay as survivors.
   read for it. A clk_dsp reset also opens the gate. It lands the write while
   it clears the valid flags, which leaves the state of the unmutated tile.
 
-The last three change only when a clock runs, not what any port or register
-read shows. The idle power figure is what measures the gates.
+All three change only when a clock runs, not what any port or register read
+shows. The idle power figure is what measures the gates.
 
 Coverage
 --------

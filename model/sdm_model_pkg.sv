@@ -159,7 +159,7 @@ package sdm_model_pkg;
   endfunction
 
   // TILE
-  // Distances D(i,j) of one symbol before the 16-bit saturation.
+  // Distances D(i,j) of one symbol (specification, Tile, step 6).
   function automatic void tile_distances(entry_t entry, logic [31:0] sample,
                                          output longint distance[8][8]);
     longint m[4][4];
@@ -210,7 +210,7 @@ package sdm_model_pkg;
     end
     for (int i = 0; i < 8; i++)
       for (int j = 0; j < 8; j++) begin
-        metric = sat(distance[i][j], 16);
+        metric = distance[i][j];
         if (metric < mx[i]) mx[i] = metric;
         if (metric < my[j]) my[j] = metric;
       end
@@ -233,7 +233,7 @@ package sdm_model_pkg;
     return llrs;
   endfunction
 
-  // true when any distance of the symbol leaves the 16-bit range
+  // true when any distance of the symbol needs more than 16 bits
   function automatic bit distance_saturates(entry_t entry, logic [31:0] sample);
     longint distance[8][8];
     tile_distances(entry, sample, distance);

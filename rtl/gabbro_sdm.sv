@@ -213,6 +213,7 @@ module gabbro_sdm
 
   sdm_inverter u_inverter (
     .clk_dsp      (clk_dsp),
+    .dsp_rst      (dsp_rst),
     .adapt_rst    (adapt_rst),
     .test_mode    (test_mode),
     .load_defaults(reset_load_defaults | config_load_defaults),

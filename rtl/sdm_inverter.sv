@@ -1,6 +1,7 @@
 // LDL' inversion of the frozen statistics of a bin into a table entry.
 module sdm_inverter (
   input  logic                                clk_dsp,
+  input  logic                                dsp_rst,
   input  logic                                adapt_rst,
   input  logic                                test_mode,
   input  logic                                load_defaults,
@@ -150,6 +151,7 @@ module sdm_inverter (
   logic [15:0] cov_floor_q;
   logic skip;
   logic capture_default;
+  logic default_running;
   logic capture_word;
   logic capture;
 
@@ -270,11 +272,16 @@ module sdm_inverter (
     end
   end
 
-  // A pulse that coincides with the reset is kept, so the load that follows a
-  // clk_dsp reset can be requested while the adaptation reset still holds.
+  // A default load that is requested and not yet started, or under way and
+  // not yet written, when the adaptation reset comes is kept through it, and
+  // runs from its start once the reset ends. A write taken at the reset's edge
+  // has landed, and a failed pivot ends the load, so neither is run again. A
+  // clk_dsp reset drops it, because that reset requests a load of its own.
+  assign default_running = all_q & ((state_q == RUN) | ((state_q == WRITE) & !table_ready));
+
   always_ff @(posedge clk) begin
     if (adapt_rst) begin
-      defaults_q <= load_defaults;
+      defaults_q <= load_defaults | (!dsp_rst & (defaults_q | default_running));
     end else if (load_defaults) begin
       defaults_q <= 1'b1;
     end else if (capture_default) begin

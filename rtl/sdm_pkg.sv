@@ -9,6 +9,7 @@ package sdm_pkg;
   localparam int ENTRY_WIDTH = 141;
   localparam int WORD_WIDTH = 276;
   localparam int FEEDBACK_WIDTH = 42;
+  localparam int DISTANCE_WIDTH = 21;  // D(i,j) of every sample and entry, |D| <= 556,032
   localparam int TILE_CHAINS = 4;
   localparam int TOP_CHAINS = 4;
   localparam int SCAN_CHAINS = LANES * TILE_CHAINS + TOP_CHAINS;

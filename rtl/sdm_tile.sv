@@ -138,8 +138,8 @@ module sdm_tile
   );
 
   // DISTANCES, T5
-  logic signed [15:0] row_min [8][4];
-  logic signed [15:0] column_min [4][8];
+  logic signed [DISTANCE_WIDTH-1:0] row_min [8][4];
+  logic signed [DISTANCE_WIDTH-1:0] column_min [4][8];
 
   sdm_tile_distance u_distance (
     .clk          (clk),
@@ -158,7 +158,7 @@ module sdm_tile
   );
 
   // MINIMA, T6 AND T7
-  logic signed [15:0] half_min [6][2];
+  logic signed [DISTANCE_WIDTH-1:0] half_min [6][2];
 
   sdm_tile_min u_min (
     .clk       (clk),

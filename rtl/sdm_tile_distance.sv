@@ -13,8 +13,8 @@ module sdm_tile_distance
   input  logic signed [12:0] c_inner_outer [4],
   input  logic signed [12:0] c_outer_inner [4],
   input  logic signed [9:0]  m_cross [4],
-  output logic signed [15:0] row_min [8][4],     // T5, min of D(i, j) over the Y points of class k
-  output logic signed [15:0] column_min [4][8]   // T5, min of D(i, j) over the X points of class k
+  output logic signed [DISTANCE_WIDTH-1:0] row_min [8][4],    // T5, min of D(i, j) over the Y points of class k
+  output logic signed [DISTANCE_WIDTH-1:0] column_min [4][8]  // T5, min of D(i, j) over the X points of class k
 );
 
   // A point is its sign times a class vector: (3,3), (3,-3), (8,0) or (0,8).
@@ -42,18 +42,12 @@ module sdm_tile_distance
     return index;
   endfunction
 
-  function automatic logic signed [15:0] saturate(input logic signed [20:0] quarter);
-    if (quarter[20:15] == 6'b000000 || quarter[20:15] == 6'b111111) return quarter[15:0];
-    if (quarter[20]) return 16'sh8000;
-    return 16'sh7fff;
-  endfunction
-
   // The first level is chosen beside the sums rather than after them. With p the class vector
   // of a point i in the X plane, D(i,j) <= D(-i,j) exactly when C(i,j) <= 2 p'(w0, w1), and the
   // Y plane is alike. Equal sums give equal distances, so either choice is then correct.
-  logic signed [15:0] distance [8][8];
-  logic signed [15:0] row_next [8][4];
-  logic signed [15:0] column_next [4][8];
+  logic signed [DISTANCE_WIDTH-1:0] distance [8][8];
+  logic signed [DISTANCE_WIDTH-1:0] row_next [8][4];
+  logic signed [DISTANCE_WIDTH-1:0] column_next [4][8];
 
   for (genvar i = 0; i < 8; i++) begin : gen_x
     for (genvar j = 0; j < 8; j++) begin : gen_y
@@ -106,12 +100,14 @@ module sdm_tile_distance
       end
 
       // DISTANCE
+      // |A| and |B| are at most 1,079,296 and |C| at most 65,536, so the sum fits 23 bits and D
+      // fits DISTANCE_WIDTH without a limit.
       if (SIGN > 0) begin : gen_add
         assign total = 23'(a_term[i]) + 23'(b_term[j]) + 23'(c_class);
       end else begin : gen_subtract
         assign total = 23'(a_term[i]) + 23'(b_term[j]) - 23'(c_class);
       end
-      assign distance[i][j] = saturate(21'(total >>> 2));
+      assign distance[i][j] = DISTANCE_WIDTH'(total >>> 2);
 
       // FIRST LEVEL ON THE INNER RING
       if (CLASS_X < 2 && point_sign(i) > 0) begin : gen_column

@@ -11,6 +11,7 @@ module gabbro_sdm_tb;
   localparam int COMMIT_LATENCY = 5;      // TABLE_COMMIT move to landing edge
   localparam int BIN_BOUND = 2000;        // inverter cycles per bin, generous
   localparam int DEFAULT_BOUND = 2000;    // end of reset to default table
+  localparam int LANDING_BOUND = 300;     // later release to the default table, 288 as built
   localparam int POLL_LIMIT = 6000;
   localparam int HISTORY = 64;
   localparam int MAX_REPORTS = 12;
@@ -369,10 +370,12 @@ module gabbro_sdm_tb;
   longint first_capture = -1;
   longint first_output = -1;
   longint symbols_checked = 0;
+  longint llr_failures = 0;
   longint vectors_out = 0;
   int     bin_hits[N_BINS];
   longint saturated_llrs = 0;
-  longint saturated_distances = 0;
+  longint wide_distances = 0;       // symbols with a distance beyond 16 bits
+  longint wide_metrics = 0;         // symbols with a bit metric beyond 16 bits
   bit     count_saturation = 0;
   longint slowest_landing = 0;      // request to first use of a bounded write, as seen
 
@@ -380,6 +383,64 @@ module gabbro_sdm_tb;
     string text = "";
     for (int n = 0; n < 6; n++) text = {text, $sformatf(" %0d", $signed(llrs[6*n +: 6]))};
     return text;
+  endfunction
+
+  // A 16-bit limit on the distances changes an LLR only where h0 or h1 leaves that range, so
+  // these are the symbols that test the width of the distance path.
+  function automatic bit metric_is_wide(entry_t entry, logic [31:0] sample);
+    longint distance[8][8];
+    longint mx[8], my[8];
+    longint metric;
+    tile_distances(entry, sample, distance);
+    for (int k = 0; k < 8; k++) begin
+      mx[k] = FOREVER;
+      my[k] = FOREVER;
+    end
+    for (int i = 0; i < 8; i++)
+      for (int j = 0; j < 8; j++) begin
+        if (distance[i][j] < mx[i]) mx[i] = distance[i][j];
+        if (distance[i][j] < my[j]) my[j] = distance[i][j];
+      end
+    for (int n = 0; n < 6; n++)
+      for (int value = 0; value < 2; value++) begin
+        metric = FOREVER;
+        for (int k = 0; k < 8; k++)
+          if (k[n % 3] == value[0]) begin
+            if (n < 3 && mx[k] < metric) metric = mx[k];
+            if (n >= 3 && my[k] < metric) metric = my[k];
+          end
+        if (metric != sat(metric, 16)) return 1;
+      end
+    return 0;
+  endfunction
+
+  // LANDING COVERAGE
+  // Whole-table writes, each with the entry it replaces. A symbol captured one edge before a
+  // landing, or at the landing, covers its lane and bin when the two entries give it other LLRs.
+  typedef struct {
+    longint stamp;
+    entry_t replaced;
+    entry_t written;
+  } landing_t;
+
+  landing_t landings[$];
+  bit       landing_seen[LANES][N_BINS][2];
+
+  function automatic void note_landing(longint capture, int lane, int bin, logic [31:0] sample);
+    int scale = int'(regs.llr_scale);
+    while (landings.size() > 0 && landings[0].stamp < capture + 8) void'(landings.pop_front());
+    foreach (landings[k])
+      if (landings[k].stamp <= capture + 9
+          && tile_llrs(landings[k].replaced, sample, scale) != tile_llrs(landings[k].written, sample, scale))
+        landing_seen[lane][bin][capture + 9 - landings[k].stamp] = 1;
+  endfunction
+
+  function automatic int landings_missed();
+    int missed = 0;
+    for (int lane = 0; lane < LANES; lane++)
+      for (int bin = 0; bin < N_BINS; bin++)
+        missed += int'(!landing_seen[lane][bin][0]) + int'(!landing_seen[lane][bin][1]);
+    return missed;
   endfunction
 
   function automatic void check_lane(longint capture, int lane, int bin, logic [31:0] sample,
@@ -396,9 +457,11 @@ module gabbro_sdm_tb;
     end
     symbols_checked++;
     bin_hits[bin]++;
+    if (landings.size() > 0) note_landing(capture, lane, bin, sample);
     if (count_saturation && table_set[bin].size() > 0) begin
       for (int n = 0; n < 6; n++) if ($signed(expected[0][6*n +: 6]) inside {-31, 31}) saturated_llrs++;
-      if (distance_saturates(table_set[bin][0].entry, sample)) saturated_distances++;
+      if (distance_saturates(table_set[bin][0].entry, sample)) wide_distances++;
+      if (metric_is_wide(table_set[bin][0].entry, sample)) wide_metrics++;
     end
     if (lowest == (1 << 30)) begin
       text = $sformatf("LLR capture %0d lane %0d bin %0d sample %h got%s, legal:", capture, lane, bin,
@@ -409,6 +472,7 @@ module gabbro_sdm_tb;
         if (table_events[k].kind inside {EV_APPEND, EV_REPLACE} && table_events[k].targets[bin]
             && tile_llrs(table_events[k].entry, sample, int'(regs.llr_scale)) == got)
           text = {text, $sformatf(" (matches the write due from edge %0d)", table_events[k].stamp)};
+      llr_failures++;
       fail(text);
       return;
     end
@@ -454,6 +518,27 @@ module gabbro_sdm_tb;
     for (int lane = 0; lane < LANES; lane++)
       check_lane(capture, lane, int'(lane_bins[4*lane +: 4]), cap_data[slot(capture)][32*lane +: 32],
                  got_data[36*lane +: 36]);
+  endfunction
+
+  // worked vectors, sent ahead of the style
+  typedef struct {
+    logic [255:0] data;
+    logic [35:0]  llrs;
+    longint       capture;
+  } fixed_vector_t;
+
+  fixed_vector_t fixed_vectors[$];
+  fixed_vector_t fixed_sent[$];
+
+  function automatic void check_fixed(fixed_vector_t fixed, logic got_valid, logic [287:0] got_data);
+    int wrong = 0;
+    for (int lane = 0; lane < LANES; lane++) if (got_data[36*lane +: 36] !== fixed.llrs) wrong++;
+    $display("worked vector of capture %0d, sample %h: lane 0 gives%s, worked by hand%s, %0d lanes differ",
+             fixed.capture, fixed.data[31:0], llr_text(got_data[35:0]), llr_text(fixed.llrs), wrong);
+    if (got_valid !== 1'b1)
+      fail($sformatf("llr_valid %b for the worked vector of capture %0d", got_valid, fixed.capture));
+    else if (wrong > 0)
+      fail($sformatf("%0d lanes of the worked vector of capture %0d differ", wrong, fixed.capture));
   endfunction
 
   // CONFIGURATION STREAMS
@@ -581,7 +666,7 @@ module gabbro_sdm_tb;
   endfunction
 
   // SAMPLE SOURCE
-  typedef enum int {S_OFF, S_NEAR, S_VIRUS, S_EXTREME} sample_style_e;
+  typedef enum int {S_OFF, S_NEAR, S_VIRUS, S_EXTREME, S_FULL} sample_style_e;
   sample_style_e sample_style = S_OFF;
   int  valid_percent = 100;
   int  sample_noise = 6;
@@ -620,6 +705,18 @@ module gabbro_sdm_tb;
     return make_lane(value[0], value[1], value[2], value[3]);
   endfunction
 
+  // components at or near full scale
+  function automatic logic [31:0] full_lane();
+    int value[4];
+    for (int a = 0; a < 4; a++)
+      case (rand_range(0, 4))
+        0, 1: value[a] = -128 + rand_range(0, 2);
+        2, 3: value[a] = 127 - rand_range(0, 2);
+        default: value[a] = rand_range(-128, 127);
+      endcase
+    return make_lane(value[0], value[1], value[2], value[3]);
+  endfunction
+
   function automatic logic [31:0] garbage_lane();
     return rand32();
   endfunction
@@ -630,6 +727,7 @@ module gabbro_sdm_tb;
       case (style)
         S_VIRUS: vector[32*lane +: 32] = virus_lane(lane);
         S_EXTREME: vector[32*lane +: 32] = chance(50) ? extreme_lane() : near_lane(60, 20);
+        S_FULL: vector[32*lane +: 32] = chance(80) ? full_lane() : near_lane(60, 20);
         default: vector[32*lane +: 32] = near_lane(sample_spread, sample_noise);
       endcase
     return vector;
@@ -638,10 +736,20 @@ module gabbro_sdm_tb;
   initial forever begin : sample_driver
     longint next_edge;
     logic valid;
+    fixed_vector_t fixed;
     @(negedge clk_dsp);
     next_edge = dsp_edge + 1;
     valid = (sample_style != S_OFF) && chance(valid_percent);
-    if (sample_style == S_OFF) begin
+    if (fixed_vectors.size() > 0) begin
+      fixed = fixed_vectors.pop_front();
+      fixed.capture = next_edge;
+      fixed_sent.push_back(fixed);
+      sample_data = fixed.data;
+      north_vector[slot(next_edge)] = '0;
+      south_vector[slot(next_edge)] = '0;
+      valid = 1'b1;
+    end else if (sample_style == S_OFF) begin
+      sample_data = '0;
       north_vector[slot(next_edge)] = '0;
       south_vector[slot(next_edge)] = '0;
     end else begin
@@ -658,7 +766,6 @@ module gabbro_sdm_tb;
         end
       end
     end
-    if (sample_style == S_OFF) sample_data = '0;
     sample_valid = valid;
 
     // neighbours send lanes 6, 7 south and 0, 1 north, one edge late plus the link register
@@ -762,6 +869,8 @@ module gabbro_sdm_tb;
 
     // LLRs
     check_vector(n - OUTPUT_DELAY, llr_valid, llr_data);
+    if (fixed_sent.size() > 0 && fixed_sent[0].capture == n - OUTPUT_DELAY)
+      check_fixed(fixed_sent.pop_front(), llr_valid, llr_data);
     if (first_capture > 0 && first_output < 0 && llr_valid === 1'b1) first_output = n - 1;
     if (window_armed && first_capture < 0 && sample_valid) first_capture = n;
 
@@ -1006,15 +1115,13 @@ module gabbro_sdm_tb;
   endtask
 
   // RESETS
-  task automatic pulse_reset(bit on_dsp, bit on_fec, real phase_ns, bit hold);
+  function automatic real reset_length_ns();
+    real length_ns = (16.0 * period_ns > 12.0 * FEC_PERIOD) ? 16.0 * period_ns : 12.0 * FEC_PERIOD;
+    return length_ns + 0.001;
+  endfunction
+
+  task automatic assert_reset(bit on_dsp, bit on_fec, bit hold);
     window_t window;
-    real start_ns, length_ns;
-    longint release_edge;
-    length_ns = (16.0 * period_ns > 12.0 * FEC_PERIOD) ? 16.0 * period_ns : 12.0 * FEC_PERIOD;
-    length_ns = length_ns + 0.001;
-    @(posedge clk_fec);
-    #(phase_ns);
-    start_ns = $realtime;
     if (trace) $display("TRACE %0d reset dsp %0d fec %0d at %0t", dsp_edge, on_dsp, on_fec, $realtime);
     if (on_dsp) rst_dsp_n = 1'b0;
     if (on_fec) rst_fec_n = 1'b0;
@@ -1049,10 +1156,12 @@ module gabbro_sdm_tb;
       if (hold) cfg_words_pushed++;
       cycles(1);
     end
+  endtask
 
-    #(length_ns - ($realtime - start_ns));
-    rst_dsp_n = 1'b1;
-    rst_fec_n = 1'b1;
+  // release_edge is the first clk_dsp edge after the release
+  task automatic release_reset(bit on_dsp, bit on_fec, output longint release_edge);
+    if (on_dsp) rst_dsp_n = 1'b1;
+    if (on_fec) rst_fec_n = 1'b1;
     release_edge = dsp_edge + 1;
     if (trace) $display("TRACE %0d release at %0t", dsp_edge, $realtime);
     if (on_dsp) dsp_windows[dsp_windows.size() - 1].end_edge = release_edge;
@@ -1066,6 +1175,17 @@ module gabbro_sdm_tb;
     end else begin
       push_event(release_edge + 4, EV_MERGE, 16'hffff, '0, 0);
     end
+  endtask
+
+  task automatic pulse_reset(bit on_dsp, bit on_fec, real phase_ns, bit hold);
+    real start_ns;
+    longint release_edge;
+    @(posedge clk_fec);
+    #(phase_ns);
+    start_ns = $realtime;
+    assert_reset(on_dsp, on_fec, hold);
+    #(reset_length_ns() - ($realtime - start_ns));
+    release_reset(on_dsp, on_fec, release_edge);
   endtask
 
   // the held STATUS read after a clk_dsp reset: no default yet, no freezes
@@ -1421,6 +1541,9 @@ module gabbro_sdm_tb;
   task automatic run_table();
     int bin;
     logic [31:0] value;
+    entry_t old_entry, new_entry;
+    landing_t landing;
+    int commits = 0;
     for (int round = 0; round < 16; round++) begin
       bin = (round % 4) * 5;
       cfg_write1(ADDR_THRESH, forcing_thresh(bin));
@@ -1457,6 +1580,28 @@ module gabbro_sdm_tb;
     check_counters("direct writes beside the inverter");
     cfg_write1(ADDR_THRESH, {2'b0, 10'd90, 10'd60, 10'd30});
     probe(60, 100);
+
+    // every entry of every tile at its landing edge and the edge before it
+    cfg_write1(ADDR_THRESH, THRESH_RESET);
+    old_entry = random_entry(1'b0);
+    stage_and_commit(old_entry, 5'h10);
+    sample_style = S_NEAR;
+    valid_percent = 100;
+    cycles(30);
+    for (int k = 0; k < 400 && landings_missed() > 0; k++) begin
+      new_entry = random_entry(1'b0);
+      stage_and_commit(new_entry, 5'h10);
+      landing.stamp = last_move_edge + COMMIT_LATENCY;
+      landing.replaced = old_entry;
+      landing.written = new_entry;
+      landings.push_back(landing);
+      old_entry = new_entry;
+      commits++;
+    end
+    flush_pipeline();
+    $display("table: %0d whole-table writes until every lane and bin was seen around a landing", commits);
+    if (landings_missed() > 0) fail($sformatf("%0d lanes and bins never seen around a landing", landings_missed()));
+    check_counters("whole-table writes");
     read_reg(ADDR_STATUS, value);
     if (value != 32'h8) fail($sformatf("STATUS %h at the end", value));
   endtask
@@ -1485,9 +1630,10 @@ module gabbro_sdm_tb;
     end
     flush_pipeline();
     count_saturation = 0;
-    $display("corner: %0d saturated LLRs and %0d symbols with saturated distances", saturated_llrs,
-             saturated_distances);
-    if (saturated_llrs == 0 || saturated_distances == 0) fail("the saturation cases were not reached");
+    $display("corner: %0d saturated LLRs, %0d symbols with wide distances and %0d with wide bit metrics",
+             saturated_llrs, wide_distances, wide_metrics);
+    if (saturated_llrs == 0 || wide_distances == 0 || wide_metrics == 0)
+      fail("the saturation and wide distance cases were not reached");
     cfg_write1(ADDR_LLR_SCALE, 32);
     set_control(1'b0, 1'b0, 1'b0, 1'b0);
 
@@ -1613,9 +1759,88 @@ module gabbro_sdm_tb;
     return entry;
   endfunction
 
+  // one sample in every lane, LLRs worked by hand
+  task automatic worked_vector(logic [31:0] lane, int llrs[6]);
+    fixed_vector_t fixed;
+    logic [35:0] modelled;
+    for (int n = 0; n < 6; n++) fixed.llrs[6*n +: 6] = 6'(llrs[n]);
+    fixed.data = {LANES{lane}};
+    modelled = tile_llrs(default_entry(regs.sigma0sq[19:0], int'(regs.cov_floor), int'(regs.pivot_floor)), lane,
+                         int'(regs.llr_scale));
+    if (modelled != fixed.llrs)
+      fail($sformatf("model: sample %h gives%s for the default entry, worked by hand%s", lane, llr_text(modelled),
+                     llr_text(fixed.llrs)));
+    fixed_vectors.push_back(fixed);
+  endtask
+
+  // large mantissas and mean shifts, lsh 14 to 22 so that some LLRs stay inside the clamp
+  function automatic entry_t wide_entry();
+    int m[10], mu[4];
+    for (int k = 0; k < 10; k++) m[k] = chance(50) ? rand_range(300, 511) : rand_range(-512, -300);
+    for (int a = 0; a < 4; a++) mu[a] = chance(50) ? rand_range(150, 255) : rand_range(-256, -150);
+    return make_entry(m, mu, rand_range(14, 22));
+  endfunction
+
+  function automatic item_t shifted_item(int bin, int offset[4], int sigma);
+    int point = rand_range(0, 63);
+    int shared = noise(sigma);
+    int value[4];
+    for (int a = 0; a < 4; a++) value[a] = 8 * point4_q(point, a) + offset[a] + noise(sigma);
+    value[0] += shared;
+    value[2] -= shared;
+    return {4'(bin), 6'(point), make_lane(value[0], value[1], value[2], value[3])};
+  endfunction
+
+  // learned entry with mean shifts
+  task automatic learn_shifted_bin(int bin);
+    int offset[4] = '{45, -50, 35, -40};
+    entry_t entry;
+    set_control(1'b0, 1'b0, 1'b0, 1'b0);
+    cfg_write1(ADDR_LEAK, 3);
+    for (int k = 0; k < 40; k++) fb_tx.push_back(shifted_item(bin, offset, 4));
+    freeze_now();
+    if (est.invert_bin(bin, regs.sigma0sq[19:0], int'(regs.min_count), int'(regs.cov_floor),
+                       int'(regs.pivot_floor), entry) != INV_OK)
+      fail($sformatf("the learned entry of bin %0d did not invert", bin));
+    for (int a = 0; a < 4; a++)
+      if (entry_mu(entry, a) == 0) fail($sformatf("the learned entry of bin %0d has no mean shift %0d", bin, a));
+  endtask
+
   task automatic run_tile();
     logic [31:0] value;
     longint checked;
+    longint wrong;
+
+    // full scale on the default entry
+    count_saturation = 1;
+    worked_vector(make_lane(127, 0, 127, 0), '{31, 31, -31, 31, 31, -31});
+    worked_vector(make_lane(0, 127, 0, 127), '{-31, 31, -31, -31, 31, -31});
+    worked_vector(make_lane(-128, 0, -128, 0), '{-31, -31, -31, -31, -31, -31});
+    worked_vector(make_lane(120, 5, -120, 0), '{31, 31, -31, -31, -31, -31});
+    flush_pipeline();
+
+    // full scale on wide and learned entries
+    for (int bin = 0; bin < N_BINS; bin++) stage_and_commit(wide_entry(), 5'(bin));
+    cycles(COMMIT_LATENCY + 2);
+    cfg_write1(ADDR_THRESH, {2'b0, 10'd900, 10'd500, 10'd100});
+    wrong = llr_failures;
+    checked = symbols_checked;
+    run_samples(S_FULL, 150, 100);
+    flush_pipeline();
+    $display("tile: full-scale samples on wide entries, %0d of %0d symbols wrong", llr_failures - wrong,
+             symbols_checked - checked);
+    learn_shifted_bin(5);
+    cfg_write1(ADDR_THRESH, forcing_thresh(5));
+    wrong = llr_failures;
+    checked = symbols_checked;
+    run_samples(S_FULL, 60, 100);
+    flush_pipeline();
+    $display("tile: full-scale samples on the learned entry of bin 5, %0d of %0d symbols wrong",
+             llr_failures - wrong, symbols_checked - checked);
+    count_saturation = 0;
+    $display("tile: %0d saturated LLRs, %0d symbols with wide distances and %0d with wide bit metrics",
+             saturated_llrs, wide_distances, wide_metrics);
+    if (wide_metrics == 0) fail("the wide distance cases were not reached");
 
     // LLR_SCALE over all Booth digit windows
     for (int bin = 0; bin < N_BINS; bin++) stage_and_commit(shifted_entry(6 + bin % 12), 5'(bin));
@@ -1651,6 +1876,111 @@ module gabbro_sdm_tb;
     check_counters("after the idle reset");
   endtask
 
+  // RESET OVERLAP
+  longint writes_per_load = 0;    // TABLE_WRITES of one default load, as counted after power-up
+  longint slowest_default = 0;
+
+  // bounded STATUS poll
+  task automatic wait_status_by(logic [31:0] mask, logic [31:0] value, longint from_edge, string what,
+                                output string outcome);
+    logic [31:0] status;
+    do read_reg(ADDR_STATUS, status);
+    while ((status & mask) != value && dsp_edge < from_edge + LANDING_BOUND);
+    if ((status & mask) != value) begin
+      fail($sformatf("STATUS %h %0d cycles after %s, expected %h under %h", status, dsp_edge - from_edge, what,
+                     value, mask));
+      outcome = $sformatf("STATUS %h after %0d cycles", status, dsp_edge - from_edge);
+    end else begin
+      outcome = $sformatf("STATUS %h by %0d cycles", status, dsp_edge - from_edge);
+      if (dsp_edge - from_edge > slowest_default) slowest_default = dsp_edge - from_edge;
+    end
+  endtask
+
+  // Every bin must now hold the default entry. No feedback has flowed since the last clk_dsp
+  // reset, so the counters are known again although rst_fec_n has been low.
+  task automatic expect_default_table(longint writes, string where, output string outcome);
+    int hits[N_BINS];
+    longint wrong = llr_failures;
+    longint checked = symbols_checked;
+    logic [31:0] value;
+    exact_write(dsp_edge, 16'hffff, default_entry(regs.sigma0sq[19:0], int'(regs.cov_floor),
+                                                  int'(regs.pivot_floor)));
+    regs.table_writes = writes;
+    counters_known = 1;
+    writes_known = 1;
+    hits = bin_hits;
+    probe(120, 100);
+    for (int bin = 0; bin < N_BINS; bin++)
+      if (bin_hits[bin] == hits[bin]) fail($sformatf("%s: no symbol of bin %0d probed", where, bin));
+    check_counters(where);
+    read_reg(ADDR_TABLE_WRITES, value);
+    outcome = $sformatf("TABLE_WRITES %0d for %0d, %0d of %0d symbols wrong", value, writes, llr_failures - wrong,
+                        symbols_checked - checked);
+  endtask
+
+  // rst_fec_n falls after edge R + delay, where R is the first edge after rst_dsp_n rises
+  task automatic overlap_round(int delay, real phase_ns);
+    longint release_edge, fec_release;
+    string where = $sformatf("rst_fec_n at edge R + %0d", delay);
+    string status_outcome, table_outcome;
+    pulse_reset(1'b1, 1'b0, phase_ns, 1'b0);
+    release_edge = dsp_edge + 1;
+    while (dsp_edge < release_edge + delay) @(negedge clk_dsp);
+    assert_reset(1'b0, 1'b1, 1'b0);
+    #(reset_length_ns());
+    release_reset(1'b0, 1'b1, fec_release);
+    wait (cfg_in_ready === 1'b1);
+    wait_status_by(32'h8, 32'h8, fec_release, {"the release of ", where}, status_outcome);
+    expect_default_table(writes_per_load, where, table_outcome);
+    $display("reset_overlap: %s: %s, %s", where, status_outcome, table_outcome);
+  endtask
+
+  // rst_fec_n falls offset edges after the LOAD_DEFAULTS word moves
+  task automatic load_round(int offset, real phase_ns);
+    longint request_edge, fec_release;
+    longint writes;
+    string where = $sformatf("rst_fec_n %0d edges after LOAD_DEFAULTS", offset);
+    string status_outcome, table_outcome;
+    for (int bin = 0; bin < N_BINS; bin++) stage_and_commit(random_entry(1'b0), 5'(bin));
+    cycles(COMMIT_LATENCY + 2);
+    writes_known = 0;
+    check_counters({"entries ahead of ", where});
+    writes = regs.table_writes;
+    set_control(1'b1, 1'b0, 1'b0, 1'b1);
+    request_edge = last_move_edge;
+    while (dsp_edge < request_edge + offset) @(negedge clk_dsp);
+    #(phase_ns);
+    assert_reset(1'b0, 1'b1, 1'b0);
+    #(reset_length_ns());
+    release_reset(1'b0, 1'b1, fec_release);
+    wait_status_by(32'h4, 32'h0, fec_release, {"the release of ", where}, status_outcome);
+    expect_default_table(writes + writes_per_load, where, table_outcome);
+    $display("reset_overlap: %s: %s, %s", where, status_outcome, table_outcome);
+  endtask
+
+  task automatic run_reset_overlap();
+    real phase_ns;
+    int delays[$];
+    int offsets[$];
+    writes_per_load = regs.table_writes;
+    if (writes_per_load == 0) fail("the default load after power-up counted no table write");
+    delays = '{0, 1, 2, 4, 8, 100, 250, 270, 276, 279, 285, 320};
+    offsets = '{0, 1, 4, 60, 150, 240, 245, 260, 268, 270, 272, 273, 274, 276, 280, 300};
+
+    // rst_fec_n after the clk_dsp release
+    foreach (delays[k]) begin
+      phase_ns = FEC_PERIOD * (k % 8) / 8.0 + 0.013;
+      overlap_round(delays[k], phase_ns);
+    end
+
+    // rst_fec_n after LOAD_DEFAULTS
+    foreach (offsets[k]) begin
+      phase_ns = 0.05 * (k % 8);
+      load_round(offsets[k], phase_ns);
+    end
+    $display("reset_overlap: the default table stood within %0d cycles of the later release", slowest_default);
+  endtask
+
   // TOP
   initial begin : watchdog
     #(WATCHDOG_NS);
@@ -1684,6 +2014,7 @@ module gabbro_sdm_tb;
       "corner": run_corner();
       "guard": run_guard();
       "tile": run_tile();
+      "reset_overlap": run_reset_overlap();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_cfg_idle();

@@ -47,7 +47,8 @@ chip returns to the instance that demapped it. The chip keeps each symbol's
 sample and bin from the demapper side, or recomputes the bin by the rule of the
 pattern unit, with the same THRESH values and the same guard symbols. A
 neighbour from an invalid vector counts as power 0 there too. Items may come on
-every clk_fec cycle. The order of items matters only within one bin.
+every clk_fec cycle. Items of one bin must keep their order. With AUTO_FREEZE
+set, the order across bins also decides which freeze each item falls in.
 
 Resets
 ------
@@ -55,7 +56,8 @@ Resets
 ``rst_dsp_n`` and ``rst_fec_n`` may be asserted and released independently and
 asynchronously. Each must stay low for at least 16 clk_dsp cycles and 12 clk_fec
 cycles, with both clocks running. After a clk_dsp reset the default table lands
-within a few hundred cycles, and LLRs are 0 until then (STATUS[3] shows it).
+within the bound given in the interface document (Resets), and LLRs are 0 until then
+(STATUS[3] shows it).
 
 Scan and test
 -------------

@@ -77,14 +77,15 @@ bits     field  meaning
 27:24           0
 23:16    count  number of words, 0 to 255
 15:8            0
-7:0      addr   first register address, incremented per word
+7:0      addr   first register address, incremented per word, modulo 256
 ======== ====== =============================================
 
 - A write carries ``count`` data words. Writes to read-only or unmapped
   addresses are dropped and counted in CFG_ERRORS. A write gives no response.
 - A read carries no data. Its response on ``cfg_out`` is a header with op 0xA,
   the same count and address, then ``count`` words. Unmapped addresses read 0
-  and count in CFG_ERRORS.
+  and count in CFG_ERRORS. The words of a read are read in address order, so
+  CFG_ERRORS in a packet counts the errors of the words before it.
 - A header with another op is dropped with its error response, a header word
   with op 0xE, count 0 and the address, and counts in CFG_ERRORS. The words
   after it are taken as a new header.
@@ -108,7 +109,7 @@ addr name          kind reset                 fields
 0x05 FREEZE_COUNT  RW   1024                  [15:0] items per automatic freeze (0 acts as 1)
 0x06 COV_FLOOR     RW   128                   [15:0] added to the covariance diagonal, F7 LSB^2
 0x07 PIVOT_FLOOR   RW   64                    [19:0] least pivot, F7 LSB^2 (values below 64 act as 64)
-0x08 SIGMA0SQ      RW   8192                  [19:0] default variance, F7 LSB^2
+0x08 SIGMA0SQ      RW   8192                  [19:0] default variance, F7 LSB^2, below 2^19
 0x09 LLR_SCALE     RW   32                    [7:0] LLR LSBs per nat, times 16
 0x0A MIN_COUNT     RW   1                     [3:0] least item count of a frozen word that is inverted
 0x10 STATUS        RO                         [0] feedback queued or in flight, [1] freeze pending, [2] inverter busy, [3] every bin of every tile holds a valid entry
@@ -126,7 +127,24 @@ addr name          kind reset                 fields
 0x25 TABLE_COMMIT  WO                         [3:0] bin, [4] every bin; writes the staged entry to every tile
 ==== ============= ==== ===================== ===============================================
 
-Counters are cleared by reset and by CLEAR_COUNTERS. The table entry is
+Counters are cleared by a clk_dsp reset and by CLEAR_COUNTERS. An event in the
+same cycle as CLEAR_COUNTERS may or may not be counted. TABLE_WRITES counts one
+for each entry broadcast (a TABLE_COMMIT, an inverter entry or a default load),
+also for one that writes every bin. A default load whose pivot fails counts
+once in ERR_PIVOT and writes no entry. TABLE_COMMIT reads 0, and a read of it
+is no error.
+
+SIGMA0SQ must be below 2^19. The statistics fields are s20, so a larger value
+would read as a negative variance in an unseeded word while the default entry
+takes it unsigned. No learned variance reaches 2^19, because residuals are
+clamped to +/-63.
+
+STATUS[0] is set at most five clk_dsp cycles after an item moves on ``fb_*``,
+and it stays set until every accepted item has been applied. A 0 read five or
+more cycles after the last transfer therefore shows that every item has been
+applied.
+
+The table entry is
 ``{lsh[4:0], mu3, mu2, mu1, mu0, M33, M23, M22, M13, M12, M11, M03, M02, M01, M00}``
 with M00 in bits 9:0 and ``mu0`` in bits 108:100 (see the specification).
 
@@ -138,6 +156,8 @@ two-stage synchronizer in its own clock. Each must stay low for at least 16
 cycles of clk_dsp and 12 cycles of clk_fec, with both clocks running. That
 length covers the synchronizers, the handshake between the domains, the
 one-cycle latency of every clock gate and the clearing of every pipeline.
+Outside a reset clk_fec may stop. ``fb_*`` then waits and the rest of the block
+runs on.
 
 The feedback path has its own reset, the adaptation reset, which both inputs
 cause. The clk_fec side enters it first: ``fb_ready`` falls, and one clk_fec
@@ -158,11 +178,17 @@ rst_fec_n alone  the adaptation reset: queued and in-flight feedback is dropped 
 both             both of the above
 ================ ===================================================================
 
+A vector captured at one of the first four clk_dsp edges after ``rst_dsp_n``
+rises may be dropped, and every later vector is processed.
+
 After a clk_dsp reset, once the adaptation reset has also ended, the inverter
-writes the default entry to every bin. Until it lands a symbol gets LLRs of 0, and
-STATUS[3] is low. A default load that is pending or under way when an
-adaptation reset starts lands after that reset ends. No port accepts a transfer while the logic behind it is in
-reset, and every port accepts one in the first cycle after its ready rises.
+writes the default entry to every bin. It lands, and STATUS[3] rises, within
+300 clk_dsp cycles after ``rst_dsp_n`` rises, or after ``rst_fec_n`` rises if
+that is later, plus the cycles that direct writes hold the inverter off. Until then a symbol
+gets LLRs of 0 and STATUS[3] is low. A default load that is pending or under
+way when an adaptation reset starts lands after that reset ends. No port
+accepts a transfer while the logic behind it is in reset, and every port
+accepts one in the first cycle after its ready rises.
 
 Order where requests meet
 -------------------------
@@ -173,12 +199,26 @@ Order where requests meet
   captured at edge ``t`` uses the new entry exactly when ``t >= m - 3``. The inverter takes 280 cycles a bin (one
   more for every cycle that a direct write or the estimator holds it off), so
   the ``k``-th marked bin of a freeze lands at most ``280 k`` cycles after the
-  freeze is taken, plus those hold-offs. The entry is written whole in one cycle in all
+  freeze is taken, plus those hold-offs. A freeze is taken once the inverter
+  has finished and no update is in flight. With the inverter idle and no update
+  in flight, the ``k``-th marked bin lands by ``280 k + 7`` cycles after the
+  FREEZE word moves. The entry is written whole in one cycle in all
   tiles, so a symbol sees either the old or the new entry, never a mix.
 - **Feedback update against freeze and inverter read.** Items are applied in
   acceptance order, and a freeze takes exactly the items applied before it. An
-  automatic freeze covers exactly FREEZE_COUNT items. The inverter reads frozen
-  words only, which no update writes.
+  automatic freeze covers exactly FREEZE_COUNT items, except where the count of
+  items since the last freeze already reaches FREEZE_COUNT when FREEZE_COUNT is
+  written or AUTO_FREEZE is set. That freeze is requested at once and covers
+  every counted item. The inverter reads frozen words only, which no update
+  writes.
+- **Default load against marked bins.** A default load is served before every
+  marked bin whose inversion has not started, so bins inverted before it end
+  with the default entry. Each LOAD_DEFAULTS gives one load, also one written
+  while another is being computed.
+- **Parameter write against an item or a bin under way.** An item takes one
+  value of LEAK and SIGMA0SQ, and a bin or default load one value of
+  COV_FLOOR, PIVOT_FLOOR, SIGMA0SQ and MIN_COUNT, old or new. Once STATUS[2:0]
+  reads 0, the next one takes the new value.
 - **Datapath register write against a vector.** THRESH, GUARD and LLR_SCALE
   change for a whole vector at once. Vectors within 24 cycles of the write may
   use either value. As built, a write whose word moves at edge ``w`` reaches

@@ -109,6 +109,10 @@ With ``|e_a| <= 511`` and ``|M_ab| <= 512``, ``|w_a|`` is at most 65,408,
 65,536, so ``|D| <= 556,032``. The distances and the minima therefore take
 21 bits, and ``h1 - h0`` takes 22.
 
+At the tile's ports a sample and ``llr_scale`` are taken together at T0, and
+the LLRs leave T9 nine edges later. A table write taken at an edge lands at the
+next edge, so a sample uses every write taken at an earlier edge.
+
 Estimator
 ---------
 
@@ -149,8 +153,12 @@ set and ``max(FREEZE_COUNT, 1)`` items have been applied since the last
 freeze. From the request on, no item is applied until the freeze is taken. It
 is taken once the inverter has finished and no update is in flight, and for
 every touched bin it flips ``B``, sets fresh, clears touched and marks the
-bin for inversion. An automatic freeze therefore always covers exactly
-``FREEZE_COUNT`` items.
+bin for inversion. The count of items since the last freeze restarts at 0
+at each freeze and at the adaptation reset, and saturates at 65,535. Where it
+already reaches FREEZE_COUNT when FREEZE_COUNT is written or AUTO_FREEZE is
+set, the freeze is requested at once and covers every counted item. A FREEZE
+written while a freeze is pending joins it. A freeze with no touched bin is
+taken and counted, and marks no bin.
 
 Inverter
 --------

@@ -30,16 +30,18 @@ core margin     1.08 um on every side   20 sites, 4 rows
 die             114.75 x 142.83 um
 =============== ======================= ===================
 
-The netlist in use now (ABC's area script, see below) has 7,188 um2 in
-59,051 cells, of which 5,789 are flops. It leaves 14.6% of growth before the
-tile passes 52%. At placement 7.7% of it is taken:
+The netlist in use now (ABC's area script, see below) has 7,794 um2 in
+64,538 cells (run tile-09). The 21-bit distances, minima and LLR products
+that make every LLR exact added 606 um2 (8.4%) to the 7,188 um2 that the
+core was sized for, after the outline had been fixed. The tile is therefore
+at 53.1% at global placement and 56.4% routed, over its 52% (signoff/pending).
+At placement the netlist has grown by 620 um2 to 8,414 um2:
 
-- scan flops, 5,789 times 0.073 um2: 422 um2, 5.9%
-- taps and end caps: 61 um2, 0.8%
-- port buffers and slew repair: 69 um2, 1.0%
+- scan flops, 6,293 times 0.073 um2: 459 um2
+- taps and end caps: 61 um2
+- port buffers and slew repair: the remaining 100 um2
 
-The clock tree, hold buffers and the repair after the tree have the remaining
-6.9%.
+The clock tree, hold buffers and the repair after the tree come on top of that.
 
 The die is a whole number of sites and rows, so a placed tile, mirrored or not,
 stays on the top's grid.

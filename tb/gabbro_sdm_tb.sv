@@ -520,7 +520,7 @@ module gabbro_sdm_tb;
                  got_data[36*lane +: 36]);
   endfunction
 
-  // worked vectors, sent ahead of the style
+  // worked vectors, sent before the styled samples
   typedef struct {
     logic [255:0] data;
     logic [35:0]  llrs;

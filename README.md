@@ -30,7 +30,9 @@ on that RTL.
   commit 6dbacba, gave SIGNOFF PASS with 26 checks. It is the tile of record.
   The wider datapath added 8.4% to the synthesized tile inside the fixed
   outline, so its utilization is 56.4% routed against 52%, and the floorplan
-  rules fail on it, in CI too (signoff/pending, tile-utilization).
+  rules fail on it, in CI too (signoff/pending, tile-utilization). CI (`.ci/run`
+  in a fresh clone, empty HOME) at commit ecad9bb ended `9 passed, 1 failed`,
+  the failed step being that rule.
 - Top: run top-17, `make signoff RECORD=1` at commit 1718dc8's content on
   tile-09, started at 00:36 UTC and was still running at this commit. No top
   has been built on the current RTL yet. The top figures below are of top-12
@@ -144,3 +146,6 @@ Other targets: `make bench`, `make coverage`, the tile stages `tile-synth`,
 `tile-finish`, `tile-gds`, `tile-rules`, and the same stages for the top
 (`top-tile-views`, `top-synth` to `top-gds`, and `top-names`, which renames
 names that start with a digit in a routed database) in flow/top.mk.
+`make top-names` is outside `make signoff` and CI: it ran at commit 34905a8 on
+top-15's routed database (run top-16), and since that commit the ECO gives no
+cell such a name.

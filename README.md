@@ -13,7 +13,7 @@ hardened tile `sdm_tile`.
 
 ![routed top](runs/top_routed.png)
 
-The routed top of run top-12 (cell outlines by kind: tiles, register files, flops, buffers,
+The routed top of run top-17 (cell outlines by kind: tiles, register files, flops, buffers,
 logic; drawn by flow/top/picture.py from its final DEF without nets and fill).
 
 ## Status
@@ -33,12 +33,18 @@ on that RTL.
   rules fail on it, in CI too (signoff/pending, tile-utilization). CI (`.ci/run`
   in a fresh clone, empty HOME) at commit ecad9bb ended `9 passed, 1 failed`,
   the failed step being that rule.
-- Top: run top-17, `make signoff RECORD=1` at commit 1718dc8's content on
-  tile-09, started at 00:36 UTC and was still running at this commit. No top
-  has been built on the current RTL yet. The top figures below are of top-12
-  (SIGNOFF PASS on tile-05) and top-16 (SIGNOFF FAIL on tile-07, one clock pin's
-  slew at TT), both on the RTL before commit 1718dc8, and stand only as the
-  last figures of the top's flow.
+- Top: run top-17 (runs/top-17-on-exact-distances.rst), `make signoff
+  RECORD=1` on tile-09 with the RTL of commit 1718dc8 and the flow of commit
+  6dbacba, routed with 0 violations and two routed ECO passes. Its sign-off
+  run gave SIGNOFF FAIL on two checks. Setup misses by 21.1 ps at SS
+  (u_feedback.u_estimator.update_leak[2] to update_old[271], 9 endpoints), and
+  clkbuf_far_4/A, the input of a far-register clock leaf buffer, reads
+  323.8 ps against 320. Both now stand in signoff/pending. Hold (+7.8 ps),
+  clocks (the TT slew now passes), IR, LVS, routing, bench, gate-level
+  simulation, equivalence, coverage, mutants, levels and DRC passed. The top
+  figures below are top-17's where it measured them. Rows marked "earlier RTL"
+  are of top-12 (SIGNOFF PASS on tile-05) or top-16, on the RTL before commit
+  1718dc8, where top-17's own scripts had not ended at this commit.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -55,23 +61,23 @@ on that RTL.
 | tile utilization | 52% final | 56.4% (4.4 points over) | scripts/check_tile_floorplan.tcl on tile-09 |
 | tile static IR drop | at most 0.8% | 0.169% VDD, 0.210% VSS | tile-09 |
 | tile power on the workload | | 16.9 mW | tile-09 |
-| top setup, SS and FF | slack at least 0 | +2.8 ps at SS, +252.8 ps at FF | top-12, earlier RTL |
-| top hold | slack at least 0 | +2.0 ps at SS, +7.7 ps at TT, +7.1 ps at FF | top-12, earlier RTL |
-| top slew | 320 ps | 0 pins over; worst 289.2 ps at SS | top-12, earlier RTL |
-| top port-register skew | 45.5 ps | 32.6 ps at SS | top-12, earlier RTL |
-| top clock slew at TT | 60 ps | 47.8 ps (top-16: 61.6 ps) | top-12, earlier RTL |
-| top static IR drop | at most 1.6% | 1.42% on VDD, 1.52% on VSS | top-12, earlier RTL |
-| top DRC, LVS, routing | clean | clean | top-12, earlier RTL |
-| top sign-off | SIGNOFF PASS | PASS, 30 checks | top-12, earlier RTL |
-| top power on the workload | | 186.1 mW | top-12, earlier RTL |
+| top setup, SS, TT and FF | slack at least 0 | -21.1 ps at SS (u_feedback.u_estimator.update_leak[2] to update_old[271], 9 endpoints), +177.6 ps at TT, +275.9 ps at FF | top-17 |
+| top hold | slack at least 0 | +13.5 ps at SS, +13.1 ps at TT, +7.8 ps at FF | top-17 |
+| top slew | 320 ps | 1 pin over: clkbuf_far_4/A 323.8 ps (FF), 315.1 ps at SS | top-17 |
+| top port-register skew | 45.5 ps | 33.1 ps at SS | top-17 |
+| top clock slew at TT | 60 ps | 40.1 ps | top-17 |
+| top static IR drop | at most 1.6% | 1.42% on VDD, 1.53% on VSS | top-17 |
+| top DRC, LVS, routing | clean | clean | top-17 |
+| top sign-off | SIGNOFF PASS | FAIL, 27 checks passed, slack and electrical failed (both now pending) | top-17 |
+| top power on the workload | | 198.7 mW | top-17 |
 | flat timing across the hierarchy | slack at least 0 | setup +2.8 ps SS; hold +1.5 ps SS, +2.7 ps FF | scripts/flat_sta.tcl on top-12, earlier RTL |
 | clk_dsp across the hierarchy | 595 ps, 100 ps | 565.2 ps, 133.0 ps (the spread misses) | scripts/clock_report.tcl on top-16, earlier RTL |
-| SLVT share | at most 32% of cells | tile 17.9%, top 8.9%, block 16.9% | scripts/utilization.tcl on tile-08 and top-16 |
+| SLVT share | at most 32% of cells | tile 19.2%, top 10.0%, block 18.2% | scripts/utilization.tcl on tile-09 and top-17 |
 | idle against full-load power | at most 15% | 2.1% | scripts/power_ratio.py on top-16, earlier RTL |
-| scan shift through every chain | all pass | 36 chains pass | scripts/scan_shift.py on tile-07 and top-16, earlier RTL |
+| scan shift through every chain | all pass | 36 chains pass | scripts/scan_shift.py on tile-09 and top-17 |
 
 The static drop maps from the sign-off runs' voltage files are
-runs/tile_ir_map.png (run tile-09) and runs/top_ir_map.png (run top-12, earlier RTL).
+runs/tile_ir_map.png (run tile-09) and runs/top_ir_map.png (run top-17).
 
 `make signoff` runs a stage again only when its inputs' content has changed
 (each stage's stamp hashes the stage before and its own files, at both

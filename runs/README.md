@@ -33,6 +33,7 @@ for each run that decided something.
 | top-16 | gabbro_sdm | top-15's routed database with 250 names renamed (make top-names), finish, GDS, sign-off run with --record (FAIL: clocks, one pin's slew at TT, 61.6 ps against 60; open: levels) | +4.3 | 0 | +11.0 at SS, +1.4 at FF | 0 | 0 (router), 0 (deck) | 8,862 own cells | top-15-new-trees-by-make-signoff.rst |
 | tile-08 | sdm_tile | tile-07's route through the new routed ECO stage by hand, GDS, sign-off run (FAIL only on the stale pending row of its setup; slack alone passed with the row removed) | +11.8 | 0 | +6.5 at FF | 0 | 0 (deck), 0 (router) | 8,185 | tile-08-routed-eco.rst |
 | tile-09 | sdm_tile | exact 21-bit distances (commit 1718dc8), make signoff LEVELS=tile from an empty work area: sign-off FAIL (electrical: 14 scan enable pins at up to 328.4 ps; gatesim: the inverter's first mend); ECO with the slew repair, GDS, sign-off PASS, 26 checks; floorplan rules FAIL (utilization 53.1% placed, 56.4% routed) | +13.0 | 0 | +6.3 at FF | 0 | 0 (deck), 0 (router) | 8,872 | tile-09-exact-distances.rst |
+| top-17 | gabbro_sdm | make signoff RECORD=1 on tile-09 and the RTL of commit 1718dc8, two routed ECO passes, GDS, sign-off run (FAIL: slack, setup at SS; electrical, clkbuf_far_4/A 323.8 ps at FF) | -21.1 | -82 | +13.5 at SS, +7.8 at FF | 0 | 0 (router), 0 (deck) | 8,816 own cells | top-17-on-exact-distances.rst |
 
 Hold is not timed before the clock tree. From tile-03 on, slack is sign-off's,
 on extracted parasitics with propagated clocks.

@@ -70,8 +70,8 @@ on that RTL.
 | top DRC, LVS, routing | clean | clean | top-17 |
 | top sign-off | SIGNOFF PASS | FAIL, 27 checks passed, slack and electrical failed (both now pending) | top-17 |
 | top power on the workload | | 198.7 mW | top-17 |
-| flat timing across the hierarchy | slack at least 0 | setup +2.8 ps SS; hold +1.5 ps SS, +2.7 ps FF | scripts/flat_sta.tcl on top-12, earlier RTL |
-| clk_dsp across the hierarchy | 595 ps, 100 ps | 565.2 ps, 133.0 ps (the spread misses) | scripts/clock_report.tcl on top-16, earlier RTL |
+| flat timing across the hierarchy | slack at least 0 | setup -21.1 ps SS (the top's estimator path); hold +20.1 ps SS | scripts/flat_sta.tcl on top-17 |
+| clk_dsp across the hierarchy | 595 ps, 100 ps | 561.7 ps, 125.2 ps (the spread misses) | scripts/clock_report.tcl on top-17 |
 | SLVT share | at most 32% of cells | tile 19.2%, top 10.0%, block 18.2% | scripts/utilization.tcl on tile-09 and top-17 |
 | idle against full-load power | at most 15% | 2.1% | scripts/power_ratio.py on top-16, earlier RTL |
 | scan shift through every chain | all pass | 36 chains pass | scripts/scan_shift.py on tile-09 and top-17 |

@@ -31,7 +31,7 @@ on that RTL.
   The wider datapath added 8.4% to the synthesized tile inside the fixed
   outline, so its utilization is 56.4% routed against 52%, and the floorplan
   rules fail on it, in CI too (signoff/pending, tile-utilization). CI (`.ci/run`
-  in a fresh clone, empty HOME) at commit ecad9bb ended `9 passed, 1 failed`,
+  in a fresh clone, empty HOME) at commits ecad9bb and 1042a79 ended `9 passed, 1 failed`,
   the failed step being that rule.
 - Top: run top-17 (runs/top-17-on-exact-distances.rst), `make signoff
   RECORD=1` on tile-09 with the RTL of commit 1718dc8 and the flow of commit
@@ -73,7 +73,7 @@ on that RTL.
 | flat timing across the hierarchy | slack at least 0 | setup -21.1 ps SS (the top's estimator path); hold +20.1 ps SS | scripts/flat_sta.tcl on top-17 |
 | clk_dsp across the hierarchy | 595 ps, 100 ps | 561.7 ps, 125.2 ps (the spread misses) | scripts/clock_report.tcl on top-17 |
 | SLVT share | at most 32% of cells | tile 19.2%, top 10.0%, block 18.2% | scripts/utilization.tcl on tile-09 and top-17 |
-| idle against full-load power | at most 15% | 2.1% | scripts/power_ratio.py on top-16, earlier RTL |
+| idle against full-load power | at most 15% | 2.0% (7.44 of 367.7 mW, own window) | scripts/power_ratio.py on top-17 |
 | scan shift through every chain | all pass | 36 chains pass | scripts/scan_shift.py on tile-09 and top-17 |
 
 The static drop maps from the sign-off runs' voltage files are

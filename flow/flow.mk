@@ -7,7 +7,11 @@ TILE_REPORTS = $(TILE_WORK)/reports/asap7/sdm_tile/base
 
 # The platform sets DONT_USE_CELLS itself, so the list must come from the command line. DFFHQx4
 # has no scan twin, and SDFH is allowed so that the resizer can size the swapped scan flops.
-TILE_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4* DFFLQx4*
+# The platform also bars the small drives (*xp*, *x1p*) to ease congestion. The tile keeps them:
+# with them barred, the 21-bit distances gave 7,794 um2 synthesized and 53.1% at global placement
+# (run tile-09), over the 52% of the fixed outline; with them, a trial synthesized 6,238 um2 with
+# 141 ps of setup slack at the floorplan (152 ps without) and read 47.9% at global placement.
+TILE_DONT_USE = SDFL* ICG* DFFHQx4* DFFLQx4*
 
 TILE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=flow/tile/config.mk WORK_HOME=$(TILE_WORK) \

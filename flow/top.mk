@@ -6,7 +6,8 @@ TOP_RESULTS = $(TOP_WORK)/results/asap7/gabbro_sdm/base
 TOP_VIEWS = $(TOP_WORK)/tile_views
 TILE_VIEW_STAGE ?= 6_final
 
-# Same list as the tile's, from the command line for the same reason.
+# From the command line for the same reason as the tile's list. The top keeps the platform's bar on
+# the small drives (*xp*, *x1p*): it has no utilization target, and every top run so far kept it.
 TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4* DFFLQx4*
 
 TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \

@@ -132,11 +132,8 @@ module sdm_estimator
   logic [WORD_WIDTH-1:0]                update_old;
   logic [MOMENTS*PRODUCT_WIDTH-1:0]     update_product;
   logic [COMPONENTS*RESIDUAL_WIDTH-1:0] update_residual;
-  logic [2:0]                           update_leak;
   logic [4:0]                           update_write_address;
   logic                                 update_continue;
-  logic [HALF_WIDTH-1:0]                update_half;
-  logic [HALF_WIDTH-1:0]                update_below;
   logic [3:0]                           update_count;
   logic [WORD_WIDTH-1:0]                update_word;
 
@@ -321,19 +318,22 @@ module sdm_estimator
   always_ff @(posedge clk_gated) begin
     update_product <= lookup_product;
     update_residual <= lookup_residual;
-    update_leak <= leak;
     update_write_address <= lookup_write_address;
   end
-
-  assign update_half = (update_leak == 3'd0) ? '0 : HALF_WIDTH'(1) << (update_leak - 3'd1);
-  assign update_below = update_half - HALF_WIDTH'(1);
 
   // The target X has at least seven zero low bits, so the rounded step
   // (X - old + H) >>> k equals (X >>> k) - (old >>> k) - borrow, with borrow set
   // when the k low bits of old exceed H. The update is then the single sum
   // old + ~(old >>> k) + (X >>> k) + !borrow, taken in carry-save form with
   // !borrow in the free carry slot, which keeps one adder in the loop.
+  //
+  // Each component and moment takes its own copy of LEAK, placed beside its
+  // shifters: one copy for all of them spread its select over the whole
+  // estimator. Synthesis keeps the copies apart (flow/top/synth_keep.tcl).
   for (genvar a = 0; a < COMPONENTS; a++) begin : g_mean
+    logic [2:0]                   update_leak;
+    logic [HALF_WIDTH-1:0]        update_half;
+    logic [HALF_WIDTH-1:0]        update_below;
     logic signed [MEAN_WIDTH-1:0] old;
     logic signed [MEAN_WIDTH-1:0] target;
     logic        [MEAN_WIDTH-1:0] decay;
@@ -341,6 +341,10 @@ module sdm_estimator
     logic        [MEAN_WIDTH-2:0] carry;
     logic                         round_up;
 
+    always_ff @(posedge clk_gated)
+      update_leak <= leak;
+    assign update_half = (update_leak == 3'd0) ? '0 : HALF_WIDTH'(1) << (update_leak - 3'd1);
+    assign update_below = update_half - HALF_WIDTH'(1);
     assign old = update_old[a*MEAN_WIDTH +: MEAN_WIDTH];
     assign target = MEAN_WIDTH'(signed'(update_residual[a*RESIDUAL_WIDTH +: RESIDUAL_WIDTH]))
                     <<< (4'd10 - 4'(update_leak));
@@ -354,6 +358,9 @@ module sdm_estimator
   end
 
   for (genvar index = 0; index < MOMENTS; index++) begin : g_moment
+    logic [2:0]                     update_leak;
+    logic [HALF_WIDTH-1:0]          update_half;
+    logic [HALF_WIDTH-1:0]          update_below;
     logic signed [MOMENT_WIDTH-1:0] old;
     logic signed [MOMENT_WIDTH-1:0] target;
     logic        [MOMENT_WIDTH-1:0] decay;
@@ -361,6 +368,10 @@ module sdm_estimator
     logic        [MOMENT_WIDTH-2:0] carry;
     logic                           round_up;
 
+    always_ff @(posedge clk_gated)
+      update_leak <= leak;
+    assign update_half = (update_leak == 3'd0) ? '0 : HALF_WIDTH'(1) << (update_leak - 3'd1);
+    assign update_below = update_half - HALF_WIDTH'(1);
     assign old = update_old[MOMENT_LSB + index*MOMENT_WIDTH +: MOMENT_WIDTH];
     assign target = MOMENT_WIDTH'(signed'(update_product[index*PRODUCT_WIDTH +: PRODUCT_WIDTH]))
                     <<< (3'd7 - update_leak);

@@ -51,11 +51,13 @@ utl::info FLW 954 "[dict size $regfile_buffers] register file clock buffers"
 # from its leaf's driver moves to the leaf of the same tree whose driver is nearest, when that one
 # is at most half as far. The leaves of one tree are balanced against each other, so the move keeps
 # the register's clock arrival about where it was. A register more than 80 um from its leaf's
-# driver with no such leaf near it gets a leaf of its own: a buffer of its leaf driver's kind beside
-# it, fed by the net that feeds that driver, so that it sits at the same depth of the tree. So does
-# one whose nearer leaf would still be more than 40 um away: in run top-15 g_lane[5].tile_rst_n
-# moved from a leaf 136 um away to one 67 um away, and its clock pin saw 61.6 ps of slew at TT
-# (sign-off's limit: 60 ps).
+# driver with no such leaf near it gets a leaf of its own: a buffer of its leaf driver's kind halfway
+# between that driver and the register, fed by the net that feeds that driver, so that it sits at
+# the same depth of the tree. So does one whose nearer leaf would still be more than 40 um away: in
+# run top-15 g_lane[5].tile_rst_n moved from a leaf 136 um away to one 67 um away, and its clock pin
+# saw 61.6 ps of slew at TT (sign-off's limit: 60 ps). Placed beside the register, the new buffer
+# drew the feed net the whole way: in run top-17 clkbuf_far_4/A, 110 um from the leaf driver of
+# g_lane[3].tile_rst_n, read 323.8 ps at FF against the limit of 320.
 set far_limit [expr {40.0 * $dbu}]
 set own_leaf_limit [expr {80.0 * $dbu}]
 set leaves {}
@@ -118,7 +120,7 @@ dict for {tree drivers} $leaves {
         $best_net setSigType CLOCK
         [$buffer findITerm A] connect $feed
         [$buffer findITerm Y] connect $best_net
-        $buffer setLocation [expr {round($x + 1.0 * $dbu)}] [expr {round($y)}]
+        $buffer setLocation [expr {round(($x + $driver_x) / 2.0)}] [expr {round(($y + $driver_y) / 2.0)}]
         $buffer setPlacementStatus PLACED
         set best 0
       }

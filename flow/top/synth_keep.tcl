@@ -7,6 +7,15 @@ select -assert-min 80 @spine_registers
 setattr -set keep 1 @spine_registers
 select -clear
 
+# LEAK COPIES
+# The estimator keeps one copy of LEAK for each of its 4 components and 10 moments, each beside its
+# own shifters. Merged into one flop, the select spans the whole estimator again: in run top-17 it
+# left through buffers of 25 and 54 loads and missed setup by 21.1 ps at SS.
+select -set leak_registers gabbro_sdm/w:*update_leak %ci1 gabbro_sdm/t:*dff* %i
+select -assert-count 14 @leak_registers
+setattr -set keep 1 @leak_registers
+select -clear
+
 # TILE AS A BLACK BOX
 # Read from its RTL (when the tile's views are not built yet), the tile instances carry the RTL's
 # parameters, which a netlist reader takes for a parameterized module. The tile is instantiated

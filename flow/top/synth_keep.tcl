@@ -11,7 +11,7 @@ select -clear
 # The estimator keeps one copy of LEAK for each of its 4 components and 10 moments, each beside its
 # own shifters. Merged into one flop, the select spans the whole estimator again: in run top-17 it
 # left through buffers of 25 and 54 loads and missed setup by 21.1 ps at SS.
-select -set leak_registers gabbro_sdm/w:*update_leak %ci1 gabbro_sdm/t:*dff* %i
+select -set leak_registers sdm_estimator*/w:*update_leak %ci1 sdm_estimator*/t:*dff* %i
 select -assert-count 14 @leak_registers
 setattr -set keep 1 @leak_registers
 select -clear

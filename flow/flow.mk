@@ -17,7 +17,7 @@ TILE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=flow/tile/config.mk WORK_HOME=$(TILE_WORK) \
   DONT_USE_CELLS='$(TILE_DONT_USE)'
 
-.PHONY: tile-synth tile-floorplan tile-place tile-cts tile-route tile-eco tile-finish tile-gds tile-ci \
+.PHONY: tile-synth tile-floorplan tile-place tile-cts tile-route tile-eco tile-eco2 tile-finish tile-gds tile-ci \
   tile-reports tile-picture tile-clean
 
 tile-synth:
@@ -62,9 +62,20 @@ ECO_PASS = \
     echo "$$pin" >> $(2)/$(6)_reroute.txt; \
   done; exit 1
 
-# The tile's pass (flow/tile/eco.tcl) sizes the setup paths that the detailed route left short.
+# The tile's pass (flow/tile/eco.tcl) sizes the setup paths that the detailed route left short. It
+# runs twice, as the top's does. In run tile-10 the one pass counted +10.1 ps after its slew repair
+# had buffered the scan enable nets, whose routes it could only estimate, and sign-off read -7.8 ps
+# from scan_en to u_metric.c_inner[8]/SE; a second pass on the extracted wires of the first read
+# -8.0 ps and resized 4 cells.
+TILE_ECO_PASS = $(call ECO_PASS,$(TILE_ORFS),$(TILE_RESULTS),$(TILE_WORK)/logs/asap7/sdm_tile/base,flow/tile/eco.tcl,$(1),$(2),$(3))
+
 tile-eco: | $(TILE_RESULTS)/5_route.odb
-	$(call ECO_PASS,$(TILE_ORFS),$(TILE_RESULTS),$(TILE_WORK)/logs/asap7/sdm_tile/base,flow/tile/eco.tcl,5_3_fillcell.odb,5_4_eco,5_route.odb)
+	$(call TILE_ECO_PASS,5_3_fillcell.odb,5_4_eco,5_4_eco.odb)
+	$(call TILE_ECO_PASS,5_4_eco.odb,5_5_eco,5_route.odb)
+
+# The second pass alone, on the database that a first pass wrote.
+tile-eco2: | $(TILE_RESULTS)/5_4_eco.odb
+	$(call TILE_ECO_PASS,5_4_eco.odb,5_5_eco,5_route.odb)
 
 tile-finish: | $(TILE_RESULTS)/5_route.odb
 	$(TILE_ORFS) do-finish

@@ -17,7 +17,7 @@ TILE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=flow/tile/config.mk WORK_HOME=$(TILE_WORK) \
   DONT_USE_CELLS='$(TILE_DONT_USE)'
 
-.PHONY: tile-synth tile-floorplan tile-place tile-cts tile-route tile-eco tile-eco2 tile-finish tile-gds tile-ci \
+.PHONY: tile-synth tile-floorplan tile-place tile-cts tile-route tile-eco tile-eco2 tile-vt tile-finish tile-gds tile-ci \
   tile-reports tile-picture tile-clean
 
 tile-synth:
@@ -67,15 +67,28 @@ ECO_PASS = \
 # had buffered the scan enable nets, whose routes it could only estimate, and sign-off read -7.8 ps
 # from scan_en to u_metric.c_inner[8]/SE; a second pass on the extracted wires of the first read
 # -8.0 ps and resized 4 cells.
+# Last, SLVT cells with setup slack to spare become RVT until the share is under the limit
+# (flow/tile/vt_recover.tcl), on the extracted wires of the second pass.
 TILE_ECO_PASS = $(call ECO_PASS,$(TILE_ORFS),$(TILE_RESULTS),$(TILE_WORK)/logs/asap7/sdm_tile/base,flow/tile/eco.tcl,$(1),$(2),$(3))
+TILE_VT = \
+  $(TILE_ORFS) run RUN_SCRIPT=flow/common/eco_extract.tcl RUN_LOG_NAME_STEM=5_6_vt_extract \
+    ECO_INPUT=5_5_eco.odb ECO_STEM=5_6_vt && \
+  $(TILE_ORFS) run RUN_SCRIPT=flow/tile/vt_recover.tcl RUN_LOG_NAME_STEM=5_6_vt \
+    ECO_INPUT=5_5_eco.odb ECO_STEM=5_6_vt ECO_OUTPUT=5_route.odb
 
 tile-eco: | $(TILE_RESULTS)/5_route.odb
 	$(call TILE_ECO_PASS,5_3_fillcell.odb,5_4_eco,5_4_eco.odb)
-	$(call TILE_ECO_PASS,5_4_eco.odb,5_5_eco,5_route.odb)
+	$(call TILE_ECO_PASS,5_4_eco.odb,5_5_eco,5_5_eco.odb)
+	$(TILE_VT)
 
-# The second pass alone, on the database that a first pass wrote.
+# The second pass and the SLVT step, on the database that a first pass wrote.
 tile-eco2: | $(TILE_RESULTS)/5_4_eco.odb
-	$(call TILE_ECO_PASS,5_4_eco.odb,5_5_eco,5_route.odb)
+	$(call TILE_ECO_PASS,5_4_eco.odb,5_5_eco,5_5_eco.odb)
+	$(TILE_VT)
+
+# The SLVT step alone, on the database that a second pass wrote.
+tile-vt: | $(TILE_RESULTS)/5_5_eco.odb
+	$(TILE_VT)
 
 tile-finish: | $(TILE_RESULTS)/5_route.odb
 	$(TILE_ORFS) do-finish

@@ -125,7 +125,7 @@ tile_stage() {
       output=$TILE_RESULTS/3_place.odb ;;
     cts) files="flow/common/pre_cts.tcl flow/common/post_cts.tcl"; output=$TILE_RESULTS/4_cts.odb ;;
     route) files=""; output=$TILE_RESULTS/5_3_fillcell.odb ;;
-    eco) files="flow/tile/eco.tcl flow/common/eco_lib.tcl flow/common/eco_extract.tcl"
+    eco) files="flow/tile/eco.tcl flow/tile/vt_recover.tcl flow/common/eco_lib.tcl flow/common/eco_extract.tcl"
       output=$TILE_RESULTS/5_route.odb ;;
     finish) files=""; output=$TILE_RESULTS/6_final.odb ;;
     gds) files=""; output=$TILE_RESULTS/6_final.gds ;;

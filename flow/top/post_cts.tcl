@@ -122,7 +122,7 @@ dict for {tree drivers} $leaves {
         [$buffer findITerm Y] connect $best_net
         $buffer setLocation [expr {round(($x + $driver_x) / 2.0)}] [expr {round(($y + $driver_y) / 2.0)}]
         $buffer setPlacementStatus PLACED
-        set best 0
+        set best [expr {$distance / 2.0}]
       }
       $iterm disconnect
       $iterm connect $best_net

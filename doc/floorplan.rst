@@ -30,16 +30,20 @@ core margin     1.08 um on every side   20 sites, 4 rows
 die             114.75 x 142.83 um
 =============== ======================= ===================
 
-The netlist in use now (ABC's area script, see below) has 7,794 um2 in
-64,538 cells (run tile-09). The 21-bit distances, minima and LLR products
-that make every LLR exact added 606 um2 (8.4%) to the 7,188 um2 that the
-core was sized for, after the outline had been fixed. The tile is therefore
-at 53.1% at global placement and 56.4% routed, over its 52% (signoff/pending).
-At placement the netlist has grown by 620 um2 to 8,414 um2:
+The netlist in use now (ABC's area script and the kit's small drives, see
+below) has 6,238 um2 in 69,090 cells (run tile-10). The 21-bit distances,
+minima and LLR products that make every LLR exact had taken the netlist
+without the small drives to 7,794 um2, 53.1% at global placement and 56.4%
+routed (run tile-09), after the outline had been fixed. With the small drives
+the tile stands at 47.9% at global placement and 51.6% routed. At global
+placement the netlist has grown by 1,349 um2 to 7,587 um2:
 
 - scan flops, 6,293 times 0.073 um2: 459 um2
 - taps and end caps: 61 um2
-- port buffers and slew repair: the remaining 100 um2
+- buffers that the timing-driven placement puts in for slew and capacitance
+  (the weaker small drives need more of them): 793 um2, from 112 um2 of
+  buffers in the synthesized netlist to 905 um2
+- sizing: the remaining 36 um2
 
 The clock tree, hold buffers and the repair after the tree come on top of that.
 
@@ -124,6 +128,12 @@ Flow settings
   the same RTL its netlist met the clock at the floorplan (before wires)
   without repair, where the speed script's missed by 98 ps at 1,340 endpoints,
   for 0.9% more area.
+- The tile may use the kit's small drives (``xp33``, ``xp5``, ``xp67``,
+  ``x1p5``), which the platform bars to ease congestion. With them barred, the
+  21-bit distances gave 7,794 um2 synthesized and 53.1% at global placement
+  (run tile-09), over the 52% of the fixed outline. With them a synthesis
+  gave 6,238 um2, with 141 ps of setup slack at the floorplan against 152 ps
+  without. The top keeps the platform's bar.
 - ``DFFHQx4`` is not used, because it has no scan twin. After the floorplan
   every ``DFFHQN`` is replaced by the ``SDFH`` of the same drive and flavor.
   Until the chains are stitched each scan flop takes its own output on SI.
@@ -141,6 +151,14 @@ Flow settings
   real clock arrival. Hold is repaired with a 10 ps margin, because flat timing
   at the top reads a tile's hold a few ps worse than the tile alone.
 - The share of SLVT cells is checked after placement against its limit of 32%.
+- The tile's routed ECO (``make tile-eco``) runs two passes, each on the
+  extracted wires of the database before it: slew repair, then setup by
+  threshold voltage, size and pin swaps, then hold. In run tile-10 one pass
+  had counted +10.1 ps on its own estimate of the nets that its slew repair
+  buffered, and sign-off read -7.8 ps; the second pass resized 4 cells. Then
+  SLVT cells with the most setup slack become RVT until the share is at most
+  31% (flow/tile/vt_recover.tcl): the repairs had left 32.5% in tile-10, and
+  the step swapped 1,246 cells with setup and hold unchanged.
 - The trees of both levels take SLVT buffers, ``BUFx16f`` first, then
   ``BUFx12``, ``BUFx8`` and ``BUFx4``, and every clock gate is the kit's
   ``ICGx5`` in SLVT (the clock gate wrapper). In trials of the tree step on
@@ -358,7 +376,10 @@ Flow settings
 - The spine registers of the eight lanes are equal for the table bus, the
   scale, the valid and the tile reset, and synthesis would merge them into one
   flop for the whole die. They carry ``keep`` from the start of synthesis, and
-  eight copies of each remain.
+  eight copies of each remain. So do the estimator's 14 copies of LEAK, one
+  for each component and moment, each beside its own shifters: in run top-17
+  the one LEAK register drove buffers of 25 and 54 loads across the estimator
+  and missed setup by 21.1 ps at SS.
 - The tile is read through an abstract and one Liberty view for each corner,
   each written in a session of its own and from the tile's SDC without its
   driving cell. Until the tile has its own clock tree, the views are written
@@ -407,7 +428,10 @@ Flow settings
 - After the tree, a register more than 40 um from its leaf's driver moves to
   the leaf of the same tree whose driver is nearest, when that one is at most
   half as far, and one more than 80 um away with no such leaf gets a leaf
-  buffer of its own, fed at the same depth of the tree. In run top-07
+  buffer of its own, fed at the same depth of the tree and placed halfway
+  between its leaf's driver and the register. Placed beside the register, it
+  drew its feed net the whole way: in run top-17 its input read 323.8 ps at FF
+  against the limit of 320, 110 um from the leaf driver. In run top-07
   ``sample_valid_q`` stood 100 um from the other registers of its leaf (72 ps
   of slew at TT). In a tree trial of this flow (before the own-leaf rule),
   with placement parasitics at TT, the clock pins over 60 ps fell from 14 to

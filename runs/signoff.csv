@@ -16,15 +16,15 @@ gabbro_sdm,timed_endpoints,38958
 gabbro_sdm,wire_length_um,637770
 sdm_tile,bench_latency_cycles,19
 sdm_tile,bench_symbols_per_cycle,8
-sdm_tile,cell_area_um2,8872.05
+sdm_tile,cell_area_um2,8106.2
 sdm_tile,core_area_um2,15838
 sdm_tile,die_area_um2,16389.7
 sdm_tile,excepted_endpoints,0
 sdm_tile,exceptions,2
-sdm_tile,hold_slack_ns,0.006254
+sdm_tile,hold_slack_ns,0.00558
 sdm_tile,period_ns,0.909
-sdm_tile,power_mw,16.9024
-sdm_tile,setup_slack_ns,0.012953
-sdm_tile,synth_cells,64538
+sdm_tile,power_mw,14.8763
+sdm_tile,setup_slack_ns,0.007468
+sdm_tile,synth_cells,69090
 sdm_tile,timed_endpoints,31574
-sdm_tile,wire_length_um,319950
+sdm_tile,wire_length_um,334487

@@ -25,42 +25,50 @@ samples LLRs of 0), and a default table load that is pending or under way when
 the adaptation reset starts now lands after it. Both levels are laid out again
 on that RTL.
 
-- Tile: run tile-09 (runs/tile-09-exact-distances.rst), `make signoff
-  LEVELS=tile RECORD=1` on the tile RTL of commit 1718dc8 and the flow of
-  commit 6dbacba, gave SIGNOFF PASS with 26 checks. It is the tile of record.
-  The wider datapath added 8.4% to the synthesized tile inside the fixed
-  outline, so its utilization is 56.4% routed against 52%, and the floorplan
-  rules fail on it, in CI too (signoff/pending, tile-utilization). CI (`.ci/run`
-  in a fresh clone, empty HOME) at commits ecad9bb and 1042a79 ended `9 passed, 1 failed`,
-  the failed step being that rule.
-- Top: run top-17 (runs/top-17-on-exact-distances.rst), `make signoff
-  RECORD=1` on tile-09 with the RTL of commit 1718dc8 and the flow of commit
-  6dbacba, routed with 0 violations and two routed ECO passes. Its sign-off
-  run gave SIGNOFF FAIL on two checks. Setup misses by 21.1 ps at SS
-  (u_feedback.u_estimator.update_leak[2] to update_old[271], 9 endpoints), and
-  clkbuf_far_4/A, the input of a far-register clock leaf buffer, reads
-  323.8 ps against 320. Both now stand in signoff/pending. Hold (+7.8 ps),
-  clocks (the TT slew now passes), IR, LVS, routing, bench, gate-level
-  simulation, equivalence, coverage, mutants, levels and DRC passed. The top
-  figures below are top-17's where it measured them. Rows marked "earlier RTL"
-  are of top-12 (SIGNOFF PASS on tile-05) or top-16, on the RTL before commit
-  1718dc8, where top-17's own scripts had not ended at this commit.
+- Tile: run tile-10 (runs/tile-10-small-drives.rst) is the tile of record:
+  SIGNOFF PASS with 26 checks, on the tile RTL of commit 1718dc8 and the flow
+  of commit f25d8af. The tile now uses the kit's small drives, which took its
+  synthesized area from 7,794 to 6,238 um2, so it meets its 52% inside the
+  fixed outline (47.9% at global placement, 51.6% routed; tile-09: 53.1% and
+  56.4%). Its routed ECO runs two passes, and an SLVT step after them holds the
+  tile's SLVT share at 31.0% (32.5% without it). The stamps of its stages up to
+  the route, and of its ECO, were written by hand with the driver's own hash
+  when only the ECO's recipe had changed (the record says how).
+- CI (`.ci/run` in a fresh clone, empty HOME) at commits 0b9b07e and f25d8af:
+  `10 passed, 0 failed`.
+- Top: not signed off. The last top run that reached sign-off is top-17
+  (runs/top-17-on-exact-distances.rst), on tile-09 and the RTL of commit
+  1718dc8: SIGNOFF FAIL on two checks, both in signoff/pending. Setup missed
+  by 21.1 ps at SS (u_feedback.u_estimator.update_leak[2] to update_old[271],
+  9 endpoints), and clkbuf_far_4/A, the input of a far-register clock leaf
+  buffer, read 323.8 ps against 320. Everything else passed. Since then each
+  of the estimator's 14 components and moments registers its own copy of LEAK
+  (commit e4a1170, RTL bench 16 of 16 items), and a far register's own leaf
+  buffer stands halfway along its feed. Run top-18
+  (runs/top-18-leak-copies-to-global-route.rst) took these to global route
+  only: the worst path through the copies read +0.8 ps and the far buffer's
+  input 197.3 ps, both on the global route's parasitics. Run top-19, the top
+  on the final tile-10, started at 10:26 UTC and had not reached its sign-off
+  when this commit was made.
+- The top figures below are top-17's, on tile-09, where it measured them.
+  Rows marked "earlier RTL" are of top-12 (SIGNOFF PASS on tile-05) or top-16,
+  on the RTL before commit 1718dc8.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | throughput | 8 symbols a cycle | 8 | bench `+test=workload`, signoff bench |
 | sample to LLR latency | at most 20 cycles | 19 | bench `+test=workload`, signoff bench |
-| bench runs on RTL | all pass | 12 of 12 (16 of 16 items) | signoff bench at commit 1718dc8 |
-| coverage | 90% of lines and branches | 99.8% and 99.6% | signoff coverage (top) at commit 1718dc8 |
-| mutants, top | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | signoff mutants (top) at commit 1718dc8 |
-| mutants, tile | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | signoff mutants (tile), tile-09 |
-| tile sign-off | SIGNOFF PASS | PASS, 26 checks | tile-09 |
-| tile setup, func, SS | slack at least 0 | +13.0 ps | tile-09 |
-| tile hold, func, FF | slack at least 0 | +6.3 ps | tile-09 |
-| tile port-register skew and mean latency | 45.5 ps | 7.5 ps, 192.8 ps | tile-09 |
-| tile utilization | 52% final | 56.4% (4.4 points over) | scripts/check_tile_floorplan.tcl on tile-09 |
-| tile static IR drop | at most 0.8% | 0.169% VDD, 0.210% VSS | tile-09 |
-| tile power on the workload | | 16.9 mW | tile-09 |
+| bench runs on RTL | all pass | 12 of 12 (16 of 16 items) | signoff bench in CI at commit f25d8af |
+| coverage | 90% of lines and branches | 99.8% and 99.6% | signoff coverage (top) in CI at commit f25d8af |
+| mutants, top | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | signoff mutants (top) in CI at commit f25d8af |
+| mutants, tile | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | signoff mutants (tile), tile-10 |
+| tile sign-off | SIGNOFF PASS | PASS, 26 checks | tile-10 |
+| tile setup, func, SS | slack at least 0 | +7.5 ps | tile-10 |
+| tile hold, func, FF | slack at least 0 | +5.6 ps | tile-10 |
+| tile port-register skew and mean latency | 45.5 ps | 10.0 ps, 194 ps | tile-10 |
+| tile utilization | 52% final | 51.6% routed, 47.9% at global placement | scripts/utilization.tcl and scripts/check_tile_floorplan.tcl on tile-10 |
+| tile static IR drop | at most 0.8% | 0.177% VDD, 0.175% VSS | tile-10 |
+| tile power on the workload | | 14.9 mW | tile-10 |
 | top setup, SS, TT and FF | slack at least 0 | -21.1 ps at SS (u_feedback.u_estimator.update_leak[2] to update_old[271], 9 endpoints), +177.6 ps at TT, +275.9 ps at FF | top-17 |
 | top hold | slack at least 0 | +13.5 ps at SS, +13.1 ps at TT, +7.8 ps at FF | top-17 |
 | top slew | 320 ps | 1 pin over: clkbuf_far_4/A 323.8 ps (FF), 315.1 ps at SS | top-17 |
@@ -72,17 +80,17 @@ on that RTL.
 | top power on the workload | | 198.7 mW | top-17 |
 | flat timing across the hierarchy | slack at least 0 | setup -21.1 ps SS (the top's estimator path); hold +20.1 ps SS | scripts/flat_sta.tcl on top-17 |
 | clk_dsp across the hierarchy | 595 ps, 100 ps | 561.7 ps, 125.2 ps (the spread misses) | scripts/clock_report.tcl on top-17 |
-| SLVT share | at most 32% of cells | tile 19.2%, top 10.0%, block 18.2% | scripts/utilization.tcl on tile-09 and top-17 |
+| SLVT share | at most 32% of cells | tile 31.0%, top 10.0%, block 29.1% | scripts/utilization.tcl on tile-10 and top-17's own cells |
 | idle against full-load power | at most 15% | 2.0% (7.44 of 367.7 mW, own window) | scripts/power_ratio.py on top-17 |
-| scan shift through every chain | all pass | 36 chains pass | scripts/scan_shift.py on tile-09 and top-17 |
+| scan shift through every chain | all pass | 36 chains pass on top-17 with tile-09; tile-10's 4 chains pass alone | scripts/scan_shift.py on top-17 and on tile-10 |
 
 The static drop maps from the sign-off runs' voltage files are
-runs/tile_ir_map.png (run tile-09) and runs/top_ir_map.png (run top-17).
+runs/tile_ir_map.png (run tile-10) and runs/top_ir_map.png (run top-17).
 
 `make signoff` runs a stage again only when its inputs' content has changed
 (each stage's stamp hashes the stage before and its own files, at both
 levels; CI checks that every flow file is listed by a stage or named as read
-by none). Its latest run is top-17, above.
+by none). Its latest run that reached the top's sign-off is top-17, above.
 
 The RTL is frozen (specification, RTL freeze) with both outlines: the tile at
 114.75 x 142.83 um and the top at 488.43 x 394.20 um.

@@ -34,6 +34,8 @@ for each run that decided something.
 | tile-08 | sdm_tile | tile-07's route through the new routed ECO stage by hand, GDS, sign-off run (FAIL only on the stale pending row of its setup; slack alone passed with the row removed) | +11.8 | 0 | +6.5 at FF | 0 | 0 (deck), 0 (router) | 8,185 | tile-08-routed-eco.rst |
 | tile-09 | sdm_tile | exact 21-bit distances (commit 1718dc8), make signoff LEVELS=tile from an empty work area: sign-off FAIL (electrical: 14 scan enable pins at up to 328.4 ps; gatesim: the inverter's first mend); ECO with the slew repair, GDS, sign-off PASS, 26 checks; floorplan rules FAIL (utilization 53.1% placed, 56.4% routed) | +13.0 | 0 | +6.3 at FF | 0 | 0 (deck), 0 (router) | 8,872 | tile-09-exact-distances.rst |
 | top-17 | gabbro_sdm | make signoff RECORD=1 on tile-09 and the RTL of commit 1718dc8, two routed ECO passes, GDS, sign-off run (FAIL: slack, setup at SS; electrical, clkbuf_far_4/A 323.8 ps at FF) | -21.1 | -82 | +13.5 at SS, +7.8 at FF | 0 | 0 (router), 0 (deck) | 8,816 own cells | top-17-on-exact-distances.rst |
+| tile-10 | sdm_tile | the small drives allowed (commit e4a1170), make signoff RECORD=1 from synthesis: one ECO pass, sign-off FAIL (setup -7.8 ps, scan_en to SE pins); second ECO pass (commit e87c786), sign-off PASS; SLVT 32.5%, so an SLVT step after the ECO (commit f25d8af), sign-off PASS, 26 checks; floorplan rules pass (47.9% placed, 51.6% routed) | +7.5 | 0 | +5.6 at FF | 0 | 0 (deck), 0 (router) | 8,106 | tile-10-small-drives.rst |
+| top-18 | gabbro_sdm | the LEAK copies and the far leaf halfway (commit 0b9b07e) on tile-10's first build, to global route; stopped in the detailed route when that tile was built again | +0.04 (repair at global route) | 0 | +10.0 (repair at global route) | 0 | not routed | not measured | top-18-leak-copies-to-global-route.rst |
 
 Hold is not timed before the clock tree. From tile-03 on, slack is sign-off's,
 on extracted parasitics with propagated clocks.

@@ -34,7 +34,7 @@ on that RTL.
   tile's SLVT share at 31.0% (32.5% without it). The stamps of its stages up to
   the route, and of its ECO, were written by hand with the driver's own hash
   when only the ECO's recipe had changed (the record says how).
-- CI (`.ci/run` in a fresh clone, empty HOME) at commits 0b9b07e and f25d8af:
+- CI (`.ci/run` in a fresh clone, empty HOME) at commits 0b9b07e, f25d8af and 3279a08:
   `10 passed, 0 failed`.
 - Top: not signed off. The last top run that reached sign-off is top-17
   (runs/top-17-on-exact-distances.rst), on tile-09 and the RTL of commit
@@ -47,12 +47,13 @@ on that RTL.
   buffer stands halfway along its feed. Run top-18
   (runs/top-18-leak-copies-to-global-route.rst) took these to global route
   only: the worst path through the copies read +0.8 ps and the far buffer's
-  input 197.3 ps, both on the global route's parasitics. Run top-19, the top
-  on the final tile-10, started at 10:26 UTC and had not reached its sign-off
-  when this commit was made.
-- The top figures below are top-17's, on tile-09, where it measured them.
-  Rows marked "earlier RTL" are of top-12 (SIGNOFF PASS on tile-05) or top-16,
-  on the RTL before commit 1718dc8.
+  input 197.3 ps, both on the global route's parasitics. Run top-19
+  (runs/top-19-on-tile-10-to-global-route.rst), the top on the final tile-10,
+  reached global route with the same figures and was stopped two minutes into
+  its detailed route (11:36 UTC). The top has no routed,
+  signed-off run on tile-10 yet.
+- The top figures below are top-17's, on tile-09 and the RTL of commit
+  1718dc8; the tile figures are tile-10's.
 
 | target | limit | measured | run |
 |---|---|---|---|

@@ -36,6 +36,7 @@ for each run that decided something.
 | top-17 | gabbro_sdm | make signoff RECORD=1 on tile-09 and the RTL of commit 1718dc8, two routed ECO passes, GDS, sign-off run (FAIL: slack, setup at SS; electrical, clkbuf_far_4/A 323.8 ps at FF) | -21.1 | -82 | +13.5 at SS, +7.8 at FF | 0 | 0 (router), 0 (deck) | 8,816 own cells | top-17-on-exact-distances.rst |
 | tile-10 | sdm_tile | the small drives allowed (commit e4a1170), make signoff RECORD=1 from synthesis: one ECO pass, sign-off FAIL (setup -7.8 ps, scan_en to SE pins); second ECO pass (commit e87c786), sign-off PASS; SLVT 32.5%, so an SLVT step after the ECO (commit f25d8af), sign-off PASS, 26 checks; floorplan rules pass (47.9% placed, 51.6% routed) | +7.5 | 0 | +5.6 at FF | 0 | 0 (deck), 0 (router) | 8,106 | tile-10-small-drives.rst |
 | top-18 | gabbro_sdm | the LEAK copies and the far leaf halfway (commit 0b9b07e) on tile-10's first build, to global route; stopped in the detailed route when that tile was built again | +0.04 (repair at global route) | 0 | +10.0 (repair at global route) | 0 | not routed | not measured | top-18-leak-copies-to-global-route.rst |
+| top-19 | gabbro_sdm | the top on the final tile-10 (commit f25d8af), to global route; stopped two minutes into the detailed route (11:36 UTC) | +0.04 (repair at global route) | 0 | +10.0 (repair at global route) | 0 | not routed | not measured | top-19-on-tile-10-to-global-route.rst |
 
 Hold is not timed before the clock tree. From tile-03 on, slack is sign-off's,
 on extracted parasitics with propagated clocks.

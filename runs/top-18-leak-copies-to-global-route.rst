@@ -29,7 +29,8 @@ wire. Its setup repair ended at +0.04 ps, worst at
 on the global route database (load_design, ``estimate_parasitics
 -global_routing``, without the flow's own layer settings) read a worst
 slack of -11.3 ps, lower than the +0.04 ps at which the flow's repair had
-ended; the difference was not traced. It read:
+ended; the difference was not traced in this run (in run top-19 the flow's
+own global route report reads the same figure as such a session). It read:
 
 - through any ``update_leak`` copy: +0.8 ps at ``write_word[231]``; at the
   ``update_old`` endpoints: +1.8 ps. In top-17 the one LEAK register gave

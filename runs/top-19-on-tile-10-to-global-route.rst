@@ -30,9 +30,12 @@ global route            11:10      no overflow (11.6% of the resources), 746,894
 ======================= ========== =================================================
 
 The same own STA session as in run top-18's record, on this global route
-database (without the flow's own layer settings; its worst slack, -11.8 ps,
-is lower than the flow's repair reached, and the difference was not
-traced), read +0.8 ps at ``write_word[231]`` through the LEAK copies and
+database, read a worst slack of -11.8 ps, which is also the figure of the
+flow's own global route report (``u_config.thresh[21]`` to
+``u_pattern.sample_bins[30]``, a threshold compare of the pattern unit).
+The setup repair's +0.04 ps is its figure before the 1,268 hold buffers and
+the incremental global route and parasitics estimate after them; which of
+the two lost the 11.9 ps was not traced. The session read +0.8 ps at ``write_word[231]`` through the LEAK copies and
 +0.9 ps at ``update_old[246]``, and 197.3 ps at ``clkbuf_far_1/A`` (53.6 ps
 at ``clkbuf_far_2/A``), all on the global route's parasitics. In top-17 the
 one LEAK register gave the top's worst path at sign-off, -21.1 ps, and the

@@ -47,6 +47,10 @@ foreach clock [all_clocks] {
 
   set count 0
   set in_tiles 0
+  set bins [dict create]
+  array unset arrivals
+  set arrivals(top) {}
+  set arrivals(tile) {}
   set total 0.0
   set lowest ""
   set highest ""
@@ -57,9 +61,13 @@ foreach clock [all_clocks] {
     }
     set arrival [expr {$arrival - $port_arrival - ($edge eq "fall" ? $fall_time : 0.0)}]
     incr count
+    set part top
     if {[string match "*u_tile/*" [get_full_name $pin]]} {
       incr in_tiles
+      set part tile
     }
+    dict incr bins [list [expr {int(floor($arrival / 10.0)) * 10}] $part]
+    lappend arrivals($part) [list $arrival [get_full_name $pin]]
     set total [expr {$total + $arrival}]
     if {$lowest eq "" || $arrival < [lindex $lowest 0]} {
       set lowest [list $arrival [get_full_name $pin]]
@@ -73,6 +81,24 @@ foreach clock [all_clocks] {
   puts [format "%s: %d sinks (%d in tiles), port driver %.1f ps, insertion min %.1f, max %.1f, mean %.1f ps, spread %.1f ps" \
     $name $count $in_tiles $port_arrival [lindex $lowest 0] $insertion [expr {$total / $count}] $skew]
   puts [format "  earliest %s\n  latest   %s" [lindex $lowest 1] [lindex $highest 1]]
+  # DISTRIBUTION
+  # Sinks by 10 ps bin of insertion, in the top and in the tiles, and the five earliest and latest
+  # of each, so that a spread over its limit shows which branch makes it.
+  set starts [lsort -integer -unique [lmap key [dict keys $bins] {lindex $key 0}]]
+  foreach start $starts {
+    set in_top [expr {[dict exists $bins [list $start top]] ? [dict get $bins [list $start top]] : 0}]
+    set in_tile [expr {[dict exists $bins [list $start tile]] ? [dict get $bins [list $start tile]] : 0}]
+    puts [format "  %4d to %4d ps: %6d in the top, %6d in tiles" $start [expr {$start + 10}] $in_top $in_tile]
+  }
+  foreach part {top tile} {
+    set sorted [lsort -real -index 0 $arrivals($part)]
+    if {![llength $sorted]} {
+      continue
+    }
+    foreach entry [concat [lrange $sorted 0 4] [lrange $sorted end-4 end]] {
+      puts [format "  %-4s %7.1f ps %s" $part [lindex $entry 0] [lindex $entry 1]]
+    }
+  }
   foreach {figure value limit} [list insertion $insertion $insertion_limit skew $skew $skew_limit] {
     set verdict [expr {$value <= $limit ? "PASS" : "FAIL"}]
     puts [format "%s %s %s: %.1f ps, limit %.0f ps" $verdict $name $figure $value $limit]

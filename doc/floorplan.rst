@@ -379,7 +379,8 @@ Flow settings
   eight copies of each remain. So do the estimator's 14 copies of LEAK, one
   for each component and moment, each beside its own shifters: in run top-17
   the one LEAK register drove buffers of 25 and 54 loads across the estimator
-  and missed setup by 21.1 ps at SS.
+  and missed setup by 21.1 ps at SS; with the copies, setup passed in run
+  top-20's sign-off (worst +9.8 ps at SS, in the pattern unit).
 - The tile is read through an abstract and one Liberty view for each corner,
   each written in a session of its own and from the tile's SDC without its
   driving cell. Until the tile has its own clock tree, the views are written
@@ -431,7 +432,10 @@ Flow settings
   buffer of its own, fed at the same depth of the tree and placed halfway
   between its leaf's driver and the register. Placed beside the register, it
   drew its feed net the whole way: in run top-17 its input read 323.8 ps at FF
-  against the limit of 320, 110 um from the leaf driver. In run top-07
+  against the limit of 320, 110 um from the leaf driver; halfway, it passed in
+  run top-20. The step reads only the leaf nets: in run top-20 the tree
+  builder had hung ``sample_data_q[28]`` on a trunk net whose driver stood
+  72 um away, and its clock pin read 176.08 ps at TT against sign-off's 60 ps. In run top-07
   ``sample_valid_q`` stood 100 um from the other registers of its leaf (72 ps
   of slew at TT). In a tree trial of this flow (before the own-leaf rule),
   with placement parasitics at TT, the clock pins over 60 ps fell from 14 to

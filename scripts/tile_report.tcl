@@ -104,5 +104,5 @@ puts [format "Core %.2f x %.2f um, cells with taps %.0f um2, utilization %.1f%%"
 write_def $::env(RESULTS_DIR)/$stage.def
 
 if {$slvt_pct > 32.0} {
-  utl::error FLW 920 [format "SLVT share %.1f%% is above its limit of 32%%" $slvt_pct]
+  utl::error FLW 995 [format "SLVT share %.1f%% is above its limit of 32%%" $slvt_pct]
 }

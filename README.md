@@ -13,7 +13,7 @@ hardened tile `sdm_tile`.
 
 ![routed top](runs/top_routed.png)
 
-The routed top of run top-17 (cell outlines by kind: tiles, register files, flops, buffers,
+The routed top of run top-20 (cell outlines by kind: tiles, register files, flops, buffers,
 logic; drawn by flow/top/picture.py from its final DEF without nets and fill).
 
 ## Status
@@ -27,71 +27,70 @@ on that RTL.
 
 - Tile: run tile-10 (runs/tile-10-small-drives.rst) is the tile of record:
   SIGNOFF PASS with 26 checks, on the tile RTL of commit 1718dc8 and the flow
-  of commit f25d8af. The tile now uses the kit's small drives, which took its
+  of commit f25d8af; its sign-off run passed again in run top-20's
+  `make signoff`. The tile uses the kit's small drives, which took its
   synthesized area from 7,794 to 6,238 um2, so it meets its 52% inside the
-  fixed outline (47.9% at global placement, 51.6% routed; tile-09: 53.1% and
-  56.4%). Its routed ECO runs two passes, and an SLVT step after them holds the
-  tile's SLVT share at 31.0% (32.5% without it). The stamps of its stages up to
-  the route, and of its ECO, were written by hand with the driver's own hash
-  when only the ECO's recipe had changed (the record says how).
-- CI (`.ci/run` in a fresh clone, empty HOME) at commits 0b9b07e, f25d8af and 3279a08:
-  `10 passed, 0 failed`.
-- Top: not signed off. The last top run that reached sign-off is top-17
-  (runs/top-17-on-exact-distances.rst), on tile-09 and the RTL of commit
-  1718dc8: SIGNOFF FAIL on two checks, both in signoff/pending. Setup missed
-  by 21.1 ps at SS (u_feedback.u_estimator.update_leak[2] to update_old[271],
-  9 endpoints), and clkbuf_far_4/A, the input of a far-register clock leaf
-  buffer, read 323.8 ps against 320. Everything else passed. Since then each
-  of the estimator's 14 components and moments registers its own copy of LEAK
-  (commit e4a1170, RTL bench 16 of 16 items), and a far register's own leaf
-  buffer stands halfway along its feed. Run top-18
-  (runs/top-18-leak-copies-to-global-route.rst) took these to global route
-  only: the worst path through the copies read +0.8 ps and the far buffer's
-  input 197.3 ps, both on the global route's parasitics. Run top-19
-  (runs/top-19-on-tile-10-to-global-route.rst), the top on the final tile-10,
-  reached global route with the same figures and was stopped two minutes into
-  its detailed route (11:36 UTC). The top has no routed,
-  signed-off run on tile-10 yet.
-- The top figures below are top-17's, on tile-09 and the RTL of commit
-  1718dc8; the tile figures are tile-10's.
+  fixed outline (47.9% at global placement, 51.6% routed). Its routed ECO runs
+  two passes, and an SLVT step after them holds the tile's SLVT share at 31.0%.
+  The stamps of its stages up to the route, and of its ECO, were written by
+  hand with the driver's own hash when only the ECO's recipe had changed (the
+  record says how).
+- Top: run top-20 (runs/top-20-on-tile-10.rst), `make signoff RECORD=1` on
+  commit 82000c2 with tile-10, routed through both ECO passes to GDS:
+  SIGNOFF FAIL with 27 checks passed and two failed, both now in
+  signoff/pending.
+  - clocks: one clock pin, `sample_data_q[28]/CLK`, read 176.08 ps of slew at
+    TT against 60 ps, in both modes. The tree builder hung that register, at
+    the die's west edge, on a trunk net whose driver stands 72 um away; the
+    far-register step after the tree reads only leaf nets.
+  - ir: the static drop on VDD read 1.6043% against 1.6%, at a clock buffer of
+    the inverter's tree beside the row of register files in the spine's
+    centre (VSS: 1.54%, passes).
+  - Setup, hold and slew now pass: the LEAK copies and the far leaf buffer
+    halfway along its feed (commit e4a1170) took top-17's two misses away.
+    Setup +9.8 ps at SS (`u_config.thresh[21]` to `u_pattern.sample_bins[30]`),
+    hold +2.9 ps at FF.
+- CI (`.ci/run` in a fresh clone, empty HOME) at commits 0b9b07e, f25d8af and
+  3279a08: `10 passed, 0 failed`. The commits after those change records,
+  documents, the pending list and two own scripts that CI does not run.
+- The top figures below are top-20's; the tile figures are tile-10's.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | throughput | 8 symbols a cycle | 8 | bench `+test=workload`, signoff bench |
 | sample to LLR latency | at most 20 cycles | 19 | bench `+test=workload`, signoff bench |
-| bench runs on RTL | all pass | 12 of 12 (16 of 16 items) | signoff bench in CI at commit f25d8af |
+| bench runs on RTL | all pass | 12 of 12 (16 of 16 items) | signoff bench in CI at commit f25d8af; top-20 |
 | coverage | 90% of lines and branches | 99.8% and 99.6% | signoff coverage (top) in CI at commit f25d8af |
 | mutants, top | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | signoff mutants (top) in CI at commit f25d8af |
 | mutants, tile | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | signoff mutants (tile), tile-10 |
-| tile sign-off | SIGNOFF PASS | PASS, 26 checks | tile-10 |
+| tile sign-off | SIGNOFF PASS | PASS, 26 checks | tile-10 (again in top-20's run) |
 | tile setup, func, SS | slack at least 0 | +7.5 ps | tile-10 |
 | tile hold, func, FF | slack at least 0 | +5.6 ps | tile-10 |
 | tile port-register skew and mean latency | 45.5 ps | 10.0 ps, 194 ps | tile-10 |
 | tile utilization | 52% final | 51.6% routed, 47.9% at global placement | scripts/utilization.tcl and scripts/check_tile_floorplan.tcl on tile-10 |
 | tile static IR drop | at most 0.8% | 0.177% VDD, 0.175% VSS | tile-10 |
 | tile power on the workload | | 14.9 mW | tile-10 |
-| top setup, SS, TT and FF | slack at least 0 | -21.1 ps at SS (u_feedback.u_estimator.update_leak[2] to update_old[271], 9 endpoints), +177.6 ps at TT, +275.9 ps at FF | top-17 |
-| top hold | slack at least 0 | +13.5 ps at SS, +13.1 ps at TT, +7.8 ps at FF | top-17 |
-| top slew | 320 ps | 1 pin over: clkbuf_far_4/A 323.8 ps (FF), 315.1 ps at SS | top-17 |
-| top port-register skew | 45.5 ps | 33.1 ps at SS | top-17 |
-| top clock slew at TT | 60 ps | 40.1 ps | top-17 |
-| top static IR drop | at most 1.6% | 1.42% on VDD, 1.53% on VSS | top-17 |
-| top DRC, LVS, routing | clean | clean | top-17 |
-| top sign-off | SIGNOFF PASS | FAIL, 27 checks passed, slack and electrical failed (both now pending) | top-17 |
-| top power on the workload | | 198.7 mW | top-17 |
-| flat timing across the hierarchy | slack at least 0 | setup -21.1 ps SS (the top's estimator path); hold +20.1 ps SS | scripts/flat_sta.tcl on top-17 |
-| clk_dsp across the hierarchy | 595 ps, 100 ps | 561.7 ps, 125.2 ps (the spread misses) | scripts/clock_report.tcl on top-17 |
-| SLVT share | at most 32% of cells | tile 31.0%, top 10.0%, block 29.1% | scripts/utilization.tcl on tile-10 and top-17's own cells |
-| idle against full-load power | at most 15% | 2.0% (7.44 of 367.7 mW, own window) | scripts/power_ratio.py on top-17 |
-| scan shift through every chain | all pass | 36 chains pass on top-17 with tile-09; tile-10's 4 chains pass alone | scripts/scan_shift.py on top-17 and on tile-10 |
+| top setup, SS, TT and FF | slack at least 0 | +9.8 ps at SS (`u_config.thresh[21]` to `u_pattern.sample_bins[30]`), +111.5 ps at TT, +153.5 ps at FF | top-20 |
+| top hold | slack at least 0 | +13.7 ps at SS, +9.9 ps at TT, +2.9 ps at FF | top-20 |
+| top slew | 320 ps | passes (electrical, 13 of 13 items) | top-20 |
+| top clock slew at TT | 60 ps | 176.08 ps at `sample_data_q[28]/CLK`, 1 of 8,570 pins (misses) | top-20 |
+| top static IR drop | at most 1.6% | 1.6043% on VDD (misses), 1.54% on VSS | top-20 |
+| top DRC, LVS, routing | clean | clean | top-20 |
+| top sign-off | SIGNOFF PASS | FAIL, 27 checks passed, clocks and ir failed (both now pending) | top-20 |
+| top power on the workload | | 182.5 mW | top-20 |
+| flat timing across the hierarchy | slack at least 0 | setup +7.5 ps at SS (inside a tile), +157.0 ps at FF; hold +21.0 ps at SS, +3.2 ps at FF (tile output to spine register) | scripts/flat_sta.tcl on top-20 |
+| clk_dsp across the hierarchy | 595 ps, 100 ps | 543.4 ps, 119.0 ps (the spread misses) | scripts/clock_report.tcl on top-20 |
+| SLVT share | at most 32% of cells | tile 31.0%, top 7.3%, block 28.8% | scripts/utilization.tcl on tile-10 and top-20 |
+| idle against full-load power | at most 15% | 2.0% (7.44 of 367.7 mW, own window) on top-17; top-20's run had not ended when this was written | scripts/power_ratio.py on top-17 |
+| scan shift through every chain | all pass | 36 chains pass on top-20 with tile-10 | scripts/scan_shift.py on top-20 |
 
 The static drop maps from the sign-off runs' voltage files are
-runs/tile_ir_map.png (run tile-10) and runs/top_ir_map.png (run top-17).
+runs/tile_ir_map.png (run tile-10) and runs/top_ir_map.png (run top-20).
 
 `make signoff` runs a stage again only when its inputs' content has changed
 (each stage's stamp hashes the stage before and its own files, at both
 levels; CI checks that every flow file is listed by a stage or named as read
-by none). Its latest run that reached the top's sign-off is top-17, above.
+by none). Its latest run that reached the top's sign-off is top-20, above.
 
 The RTL is frozen (specification, RTL freeze) with both outlines: the tile at
 114.75 x 142.83 um and the top at 488.43 x 394.20 um.

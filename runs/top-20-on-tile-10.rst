@@ -111,5 +111,9 @@ Of ``make signoff``'s own scripts, on this run's final databases:
   top's over 530 ps on far leaves of the pattern gate's tree, led by
   ``g_lane[3].spine_bin[2]`` at 543.4 ps. The tiles' 50,344 registers arrive
   from 460 to 510 ps. clk_fec: 171.0 ps and 10.9 ps, pass.
-- idle against full-load power (scripts/power_ratio.py): had not ended when
-  this record was written.
+- idle against full-load power (scripts/power_ratio.py, its own window):
+  7.36 mW idle against 327.3 mW at full load, 2.2%, passes its 15% (top-17:
+  2.0%).
+
+``make signoff`` ended at 17:29 UTC with ``12 passed, 2 failed, 13 stages not
+run again``: the top's sign-off run and the clock report failed.

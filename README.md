@@ -81,7 +81,7 @@ on that RTL.
 | flat timing across the hierarchy | slack at least 0 | setup +7.5 ps at SS (inside a tile), +157.0 ps at FF; hold +21.0 ps at SS, +3.2 ps at FF (tile output to spine register) | scripts/flat_sta.tcl on top-20 |
 | clk_dsp across the hierarchy | 595 ps, 100 ps | 543.4 ps, 119.0 ps (the spread misses) | scripts/clock_report.tcl on top-20 |
 | SLVT share | at most 32% of cells | tile 31.0%, top 7.3%, block 28.8% | scripts/utilization.tcl on tile-10 and top-20 |
-| idle against full-load power | at most 15% | 2.0% (7.44 of 367.7 mW, own window) on top-17; top-20's run had not ended when this was written | scripts/power_ratio.py on top-17 |
+| idle against full-load power | at most 15% | 2.2% (7.36 of 327.3 mW, own window) | scripts/power_ratio.py on top-20 |
 | scan shift through every chain | all pass | 36 chains pass on top-20 with tile-10 | scripts/scan_shift.py on top-20 |
 
 The static drop maps from the sign-off runs' voltage files are

@@ -139,10 +139,17 @@ would read as a negative variance in an unseeded word while the default entry
 takes it unsigned. No learned variance reaches 2^19, because residuals are
 clamped to +/-63.
 
-STATUS[0] is set at most five clk_dsp cycles after an item moves on ``fb_*``,
-and it stays set until every accepted item has been applied. A 0 read five or
-more cycles after the last transfer therefore shows that every item has been
-applied.
+An item that moves on ``fb_*`` enters the FIFO at the first clk_fec edge after
+its transfer, or later while the FIFO is full. STATUS[0] is set at most three
+clk_dsp cycles after that edge and stays set while an item is in the FIFO or
+the estimator. With clk_fec at its rated frequency it stays set until every
+accepted item has been applied, so a 0 read three or more clk_dsp cycles after
+the first clk_fec edge that follows the last transfer shows that every item has
+been applied. An item that moves at the last clk_fec edge before clk_fec stops
+waits in the port, unseen by STATUS[0], until clk_fec runs again. With clk_fec
+much slower than clk_dsp, STATUS[0] can also fall for a few cycles while items
+wait in the port for room in a full FIFO. FB_ITEMS, against the number of
+transfers, shows every case.
 
 The table entry is
 ``{lsh[4:0], mu3, mu2, mu1, mu0, M33, M23, M22, M13, M12, M11, M03, M02, M01, M00}``
@@ -183,8 +190,9 @@ rises may be dropped, and every later vector is processed.
 
 After a clk_dsp reset, once the adaptation reset has also ended, the inverter
 writes the default entry to every bin. It lands, and STATUS[3] rises, within
-300 clk_dsp cycles after ``rst_dsp_n`` rises, or after ``rst_fec_n`` rises if
-that is later, plus the cycles that direct writes hold the inverter off. Until then a symbol
+300 clk_dsp cycles and 4 clk_fec cycles after ``rst_dsp_n`` rises, or after
+``rst_fec_n`` rises if that is later, plus the cycles that direct writes hold
+the inverter off. The clk_fec cycles are those of the reset handshake. Until then a symbol
 gets LLRs of 0 and STATUS[3] is low. A default load that is pending or under
 way when an adaptation reset starts lands after that reset ends. No port
 accepts a transfer while the logic behind it is in reset, and every port

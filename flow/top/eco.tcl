@@ -1,11 +1,12 @@
 # ROUTED ECO OF THE TOP
 # On the routed database, with the routed wires' own parasitics at each corner: scan outputs that
-# still lack a port buffer get one, clock leaves whose slew is high get a stronger driver, and
+# still lack a port buffer get one, clock leaves whose slew is high get a stronger driver, registers
+# hung on the tree's trunk move to a leaf, clock cells on rail stubs move to a via, and
 # hold misses that the detailed route left are repaired. Unchanged cells are locked around
-# legalization, so only new and resized cells move, and only their nets are routed again. It runs in
-# two passes (flow/top.mk): ECO_INPUT is the routed and filled database that a pass starts from,
-# ECO_STEM names its parasitics, guides and report, and ECO_OUTPUT is what it writes, so that each
-# pass can run again.
+# legalization, so only new, resized and moved cells move, and only their nets and the clock nets
+# whose pins changed are routed again. It runs in two passes (flow/top.mk): ECO_INPUT is the
+# routed and filled database that a pass starts from, ECO_STEM names its parasitics, guides and
+# report, and ECO_OUTPUT is what it writes, so that each pass can run again.
 source $::env(SCRIPTS_DIR)/load.tcl
 source flow/common/eco_lib.tcl
 # The routed wires' parasitics, extracted in a session of their own (flow/common/eco_extract.tcl).
@@ -56,11 +57,23 @@ foreach net [$block getNets] {
 }
 utl::info FLW 973 "$upsized clock leaf drivers upsized"
 
+# REGISTERS ON THE TRUNK
+# A register clock pin over the same bound on a net that also drives tree buffers moves to the
+# nearest leaf below that net (flow/top/trunk_registers.tcl).
+source flow/top/trunk_registers.tcl
+set trunk_nets [trunk_registers_down $clock_slew_limit]
+
 # REGISTER FILE CLOCKS
 # A register file's clock buffer whose pins arrive over 30 ps after its leaf's flops moves one tree
 # level up (flow/top/regfile_clocks.tcl); the nets whose pins changed are routed again.
 source flow/top/regfile_clocks.tcl
 set regfile_nets [regfile_clocks_up 30.0]
+
+# CLOCK CELLS ON RAIL STUBS
+# A cell that drives a clock net more than 2.7 um from its rails' nearest via is set on the
+# nearest VDD via of its rail, and legalized there with the changed cells (flow/top/rail_stubs.tcl).
+source flow/top/rail_stubs.tcl
+set stub_cells [rail_stubs_move 2.7]
 
 # SETUP, THEN HOLD
 # The repair estimates each net that it changes from the incremental global route. In run top-07 the
@@ -147,11 +160,11 @@ eco_report "after repair, before routing"
 
 eco_legalize $block $masters $locked
 
-# Nets of new and resized cells are routed again, and the register files' clock nets whose pins
-# changed. Rerouting the nets of every cell within a micron of a changed one (11,000 nets in a
+# Nets of new and resized cells are routed again, with the clock nets whose pins changed and the
+# nets of the clock cells moved to a via. Rerouting the nets of every cell within a micron of a changed one (11,000 nets in a
 # trial on run top-04) did not keep the router from stopping on an untouched net's pin (DRT-1231)
 # and slowed the route, so only the pins on which a try stopped are added (flow/flow.mk).
-eco_unroute $block $masters $regfile_nets
+eco_unroute $block $masters [concat $trunk_nets $regfile_nets [rail_stubs_nets $stub_cells 2.7]]
 global_route -end_incremental
 # Back to the top's range (flow/top/grt_layers.tcl) before the detailed route.
 write_guides $::env(RESULTS_DIR)/$::env(ECO_STEM).guide

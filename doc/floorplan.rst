@@ -487,8 +487,13 @@ Flow settings
   session of its own (extraction drops the router's patches from the database
   in memory), then, with them read at both corners, buffers scan outputs that
   lack a port buffer, gives clock leaf drivers whose register pins see more
-  than 80 ps at SS the strongest tree buffer, moves the register files' clock
-  buffers up a level where they are late (above), makes stronger the driver
+  than 80 ps at SS the strongest tree buffer, moves a register clock pin over
+  that bound on a trunk net (one that also drives tree buffers) to the leaf
+  below it whose driver is nearest (flow/top/trunk_registers.tcl), moves the
+  register files' clock buffers up a level where they are late (above), sets
+  every cell that drives a clock net more than 2.7 um from its rails' nearest
+  via on its VDD rail's nearest via (flow/top/rail_stubs.tcl, below), makes
+  stronger the driver
   of every signal net with a pin over 290 ps at SS (flow/top/slew_drivers.tcl),
   repairs slew and capacitance, makes stronger the drivers of pins that are
   still over 290 ps, then repairs setup with a 5 ps margin,
@@ -533,3 +538,21 @@ Flow settings
   setup is not repaired after routing there. In run top-08, with the north and south
   nets over the tiles, setup was +3.7 ps before the ECO and its setup repair
   had nothing to do.
+- Two of the ECO's steps came from run top-20's sign-off. The tree builder had
+  hung sample_data_q[28], at the die's west edge, on the trunk net
+  clknet_2_0_0_clk_dsp_inner_regs, whose ``BUFx16f`` driver stands 72 um away,
+  and its clock pin read 176.08 ps of slew at TT against 60 ps; the leaf step
+  upsizes only drivers that are not yet a ``BUFx16f``, and the leaf buffer
+  clkbuf_leaf_52_clk_dsp_inner_regs stood 6 um from it. The worst VDD drop,
+  1.6043% against 1.6%, was at clkbuf_3_2__f_u_inverter.clk, a ``BUFx16f``
+  at the west end of the row segment between g_sram[1] and g_sram[2]. A row's
+  M1 and M2 rails take the supply through via stacks at the M5 straps, every
+  5.4 um for each net, so a cell in an open row is at most 2.7 um from a via
+  with one on each side; the straps stop short of the register files, and a
+  segment that ends at a file's side has a stub beyond its last via, fed from
+  one end. That buffer stood 3.7 um from the segment's first VDD via (its
+  edge at the segment's end, 4.3 um away): the rail read 7.3 mV at the via
+  and 11.2 mV at the buffer. A session of the two steps alone on top-20's
+  routed database, without the repairs or a route, moved the one register and
+  17 clock cells, all in the register files' channels, by at most 2.4 um in
+  legalization.

@@ -13,21 +13,23 @@ hardened tile `sdm_tile`.
 
 ![routed top](runs/top_routed.png)
 
-The routed top of run top-20 (cell outlines by kind: tiles, register files, flops, buffers,
+The routed top of run top-21 (cell outlines by kind: tiles, register files, flops, buffers,
 logic; drawn by flow/top/picture.py from its final DEF without nets and fill).
 
 ## Status
 
-Not signed off. After the RTL freeze two faults were mended in the RTL, each
-with its failing bench run (commit 1718dc8): the tile's distances are exact
-through the minimum search (21 bits, where a 16-bit limit had given large
-samples LLRs of 0), and a default table load that is pending or under way when
-the adaptation reset starts now lands after it. Both levels are laid out again
-on that RTL.
+Both levels are signed off: SIGNOFF PASS for the tile (run tile-10) and for
+the top (run top-21). One target of the requirements is still missed, by the
+own clock report: clk_dsp's spread across the hierarchy (below). After the
+RTL freeze two faults were mended in the RTL, each with its failing bench run
+(commit 1718dc8): the tile's distances are exact through the minimum search
+(21 bits, where a 16-bit limit had given large samples LLRs of 0), and a
+default table load that is pending or under way when the adaptation reset
+starts now lands after it. Both levels are laid out again on that RTL.
 
 - Tile: run tile-10 (runs/tile-10-small-drives.rst) is the tile of record:
   SIGNOFF PASS with 26 checks, on the tile RTL of commit 1718dc8 and the flow
-  of commit f25d8af; its sign-off run passed again in run top-20's
+  of commit f25d8af; its sign-off run passed again in run top-21's
   `make signoff`. The tile uses the kit's small drives, which took its
   synthesized area from 7,794 to 6,238 um2, so it meets its 52% inside the
   fixed outline (47.9% at global placement, 51.6% routed). Its routed ECO runs
@@ -35,62 +37,70 @@ on that RTL.
   The stamps of its stages up to the route, and of its ECO, were written by
   hand with the driver's own hash when only the ECO's recipe had changed (the
   record says how).
-- Top: run top-20 (runs/top-20-on-tile-10.rst), `make signoff RECORD=1` on
-  commit 82000c2 with tile-10, routed through both ECO passes to GDS:
-  SIGNOFF FAIL with 27 checks passed and two failed, both now in
-  signoff/pending.
-  - clocks: one clock pin, `sample_data_q[28]/CLK`, read 176.08 ps of slew at
-    TT against 60 ps, in both modes. The tree builder hung that register, at
-    the die's west edge, on a trunk net whose driver stands 72 um away; the
-    far-register step after the tree reads only leaf nets.
-  - ir: the static drop on VDD read 1.6043% against 1.6%, at a clock buffer of
-    the inverter's tree beside the row of register files in the spine's
-    centre (VSS: 1.54%, passes).
-  - Setup, hold and slew now pass: the LEAK copies and the far leaf buffer
-    halfway along its feed (commit e4a1170) took top-17's two misses away.
-    Setup +9.8 ps at SS (`u_config.thresh[21]` to `u_pattern.sample_bins[30]`),
-    hold +2.9 ps at FF.
-- CI (`.ci/run` in a fresh clone, empty HOME) at commits 0b9b07e, f25d8af and
-  3279a08: `10 passed, 0 failed`. The commits after those change records,
-  documents, the pending list and two own scripts that CI does not run.
-- The top figures below are top-20's; the tile figures are tile-10's.
+- Top: run top-21 (runs/top-21-trunk-registers-and-rail-stubs.rst),
+  `make signoff RECORD=1` on commit 556897d with tile-10, routed through both
+  ECO passes to GDS: SIGNOFF PASS with 29 checks. Setup +9.5 ps at SS, hold
+  +3.6 ps at FF. Two steps of the routed ECO took run top-20's two misses away:
+  - a register hung by the tree builder on a trunk net of the clock tree, 72 um
+    from that net's driver, moves to the nearest leaf below it: the worst clock
+    pin slew at TT is now 35.7 ps against 60 ps (top-20: 176.08 ps);
+  - clock cells at the ends of row segments beside the register files, more
+    than 2.7 um from their rails' nearest via, move onto a via: the VDD drop is
+    now 1.42% against 1.6% (top-20: 1.6043%), VSS 1.54%.
+- Open: clk_dsp's spread across the hierarchy is 122.6 ps against 100 ps
+  (scripts/clock_report.tcl on top-21; signoff/pending, clock-hierarchy). The
+  earliest sinks are spine registers of lane 1 (422.7 ps), the latest spine
+  registers on far leaves of the pattern gate's tree (545.4 ps); the tiles'
+  registers arrive from 463 to 510 ps. A routed-ECO step that delays the early
+  leaves was tried on one ECO pass stopped before its detailed route (run
+  top-21's record); it is not in the repository.
+- The sizes: the tile's 69,090 and the top's 50,761 synthesized cells are over
+  the requirement's estimates of 30,000 and 17,000 (signoff/pending, tile-cells
+  and top-cells), and the locked planned sizes are twice those estimates
+  (limits-cells).
+- CI (`.ci/run` in a fresh clone, empty HOME) at commits 0b9b07e, f25d8af,
+  3279a08 and ea35174: `10 passed, 0 failed`. The commits after ea35174
+  change records, the README and the pending list.
+- `make handoff` ran on top-21's final database and ended without an error
+  (doc/integration.rst; Commands, below).
+- The top figures below are top-21's; the tile figures are tile-10's.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | throughput | 8 symbols a cycle | 8 | bench `+test=workload`, signoff bench |
 | sample to LLR latency | at most 20 cycles | 19 | bench `+test=workload`, signoff bench |
-| bench runs on RTL | all pass | 12 of 12 (16 of 16 items) | signoff bench in CI at commit f25d8af; top-20 |
-| coverage | 90% of lines and branches | 99.8% and 99.6% | signoff coverage (top) in CI at commit f25d8af |
-| mutants, top | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | signoff mutants (top) in CI at commit f25d8af |
+| bench runs on RTL | all pass | 12 of 12 (16 of 16 items) | signoff bench in CI at commit ea35174; top-21 |
+| coverage | 90% of lines and branches | 99.8% and 99.6% | signoff coverage (top) in CI at commit ea35174 |
+| mutants, top | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | signoff mutants (top) in CI at commit ea35174 |
 | mutants, tile | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | signoff mutants (tile), tile-10 |
-| tile sign-off | SIGNOFF PASS | PASS, 26 checks | tile-10 (again in top-20's run) |
+| tile sign-off | SIGNOFF PASS | PASS, 26 checks | tile-10 (again in top-21's run) |
 | tile setup, func, SS | slack at least 0 | +7.5 ps | tile-10 |
 | tile hold, func, FF | slack at least 0 | +5.6 ps | tile-10 |
 | tile port-register skew and mean latency | 45.5 ps | 10.0 ps, 194 ps | tile-10 |
 | tile utilization | 52% final | 51.6% routed, 47.9% at global placement | scripts/utilization.tcl and scripts/check_tile_floorplan.tcl on tile-10 |
 | tile static IR drop | at most 0.8% | 0.177% VDD, 0.175% VSS | tile-10 |
 | tile power on the workload | | 14.9 mW | tile-10 |
-| top setup, SS, TT and FF | slack at least 0 | +9.8 ps at SS (`u_config.thresh[21]` to `u_pattern.sample_bins[30]`), +111.5 ps at TT, +153.5 ps at FF | top-20 |
-| top hold | slack at least 0 | +13.7 ps at SS, +9.9 ps at TT, +2.9 ps at FF | top-20 |
-| top slew | 320 ps | passes (electrical, 13 of 13 items) | top-20 |
-| top clock slew at TT | 60 ps | 176.08 ps at `sample_data_q[28]/CLK`, 1 of 8,570 pins (misses) | top-20 |
-| top static IR drop | at most 1.6% | 1.6043% on VDD (misses), 1.54% on VSS | top-20 |
-| top DRC, LVS, routing | clean | clean | top-20 |
-| top sign-off | SIGNOFF PASS | FAIL, 27 checks passed, clocks and ir failed (both now pending) | top-20 |
-| top power on the workload | | 182.5 mW | top-20 |
-| flat timing across the hierarchy | slack at least 0 | setup +7.5 ps at SS (inside a tile), +157.0 ps at FF; hold +21.0 ps at SS, +3.2 ps at FF (tile output to spine register) | scripts/flat_sta.tcl on top-20 |
-| clk_dsp across the hierarchy | 595 ps, 100 ps | 543.4 ps, 119.0 ps (the spread misses) | scripts/clock_report.tcl on top-20 |
-| SLVT share | at most 32% of cells | tile 31.0%, top 7.3%, block 28.8% | scripts/utilization.tcl on tile-10 and top-20 |
-| idle against full-load power | at most 15% | 2.2% (7.36 of 327.3 mW, own window) | scripts/power_ratio.py on top-20 |
-| scan shift through every chain | all pass | 36 chains pass on top-20 with tile-10 | scripts/scan_shift.py on top-20 |
+| top setup, SS, TT and FF | slack at least 0 | +9.5 ps at SS (`u_inverter.mark_q[9]` to `u_config.counter[0][61]`), +196.6 ps at TT, +266.8 ps at FF | top-21 |
+| top hold | slack at least 0 | +16.1 ps at SS, +14.2 ps at TT, +3.6 ps at FF | top-21 |
+| top slew | 320 ps | 291.1 ps at SS (electrical, 13 of 13 items) | top-21 |
+| top clock slew at TT | 60 ps | 35.7 ps, 0 of 8,570 pins over | top-21 |
+| top static IR drop | at most 1.6% | 1.42% on VDD, 1.54% on VSS | top-21 |
+| top DRC, LVS, routing | clean | clean | top-21 |
+| top sign-off | SIGNOFF PASS | PASS, 29 checks | top-21 |
+| top power on the workload | | 182.5 mW | top-21 |
+| flat timing across the hierarchy | slack at least 0 | setup +7.5 ps at SS (inside a tile), +161.4 ps at FF; hold +16.1 ps at SS, +3.6 ps at FF | scripts/flat_sta.tcl on top-21 |
+| clk_dsp across the hierarchy | 595 ps, 100 ps | 545.4 ps, 122.6 ps (the spread misses) | scripts/clock_report.tcl on top-21 |
+| SLVT share | at most 32% of cells | tile 31.0%, top 7.3%, block 28.8% | scripts/utilization.tcl on tile-10 and top-21 |
+| idle against full-load power | at most 15% | 2.2% (7.30 of 327.3 mW, own window) | scripts/power_ratio.py on top-21 |
+| scan shift through every chain | all pass | 36 chains pass on top-21 with tile-10 | scripts/scan_shift.py on top-21 |
 
 The static drop maps from the sign-off runs' voltage files are
-runs/tile_ir_map.png (run tile-10) and runs/top_ir_map.png (run top-20).
+runs/tile_ir_map.png (run tile-10) and runs/top_ir_map.png (run top-21).
 
 `make signoff` runs a stage again only when its inputs' content has changed
 (each stage's stamp hashes the stage before and its own files, at both
 levels; CI checks that every flow file is listed by a stage or named as read
-by none). Its latest run that reached the top's sign-off is top-20, above.
+by none). Its latest run that reached the top's sign-off is top-21, above.
 
 The RTL is frozen (specification, RTL freeze) with both outlines: the tile at
 114.75 x 142.83 um and the top at 488.43 x 394.20 um.
@@ -153,7 +163,7 @@ ran on top-12 (runs/top-12-drivers-first-and-register-file-clocks.rst). Since
 commit b4f1192 it writes each mode's constraints as plain SDC (write_sdc),
 each port budget naming the register clock pin that the sign-off command's
 helper chose, reads them back and stops unless they time the same; that form
-ran on top-14's final database only.
+ran on top-14's and top-21's final databases.
 
 Other targets: `make bench`, `make coverage`, the tile stages `tile-synth`,
 `tile-floorplan`, `tile-place`, `tile-cts`, `tile-route`, `tile-eco`,

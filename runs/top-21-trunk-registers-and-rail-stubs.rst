@@ -112,15 +112,26 @@ Afterwards ``make handoff`` ran on this run's final databases and ended
 without an error (views at three corners, one session each, and both modes'
 constraints written, read back and timed the same).
 
-A trial for the spread
-----------------------
+Trials for the spread
+---------------------
 
-Beside the run, one first pass of the ECO with a clock spread step (not in
-the repository) ran on the same input and stopped before its detailed route
-(``ECO_STOP_BEFORE_ROUTE=1``). The step delays the sinks of clk_dsp that
-arrive more than 90 ps before the latest, a tile's latest register included,
-by chains of ``BUFx4`` ahead of their leaf driver. It counted 8,145 sinks from
-422.9 to 542.5 ps and put 108 buffers in 107 chains; the pass's repairs then
-ended at +3.7 ps of setup and -15.6 ps of hold, against +9.3 ps and -14.7 ps
-without it. Its effect on the spread was not measured, since that needs the
-routed clock.
+Two trials of a clock spread step, which is not in the repository, ran
+beside and after the run in work areas of their own. The step delays the
+sinks of clk_dsp that arrive more than 90 ps before the latest, a tile's
+latest register included, by chains of ``BUFx4`` ahead of their leaf driver.
+
+- On the first pass's input (top-20's routed and filled database), stopped
+  before its detailed route (``ECO_STOP_BEFORE_ROUTE=1``): it counted 8,145
+  sinks from 422.9 to 542.5 ps and put 108 buffers in 107 chains; the pass's
+  repairs then ended at +3.7 ps of setup and -15.6 ps of hold, against
+  +9.3 ps and -14.7 ps without it.
+- As a third pass on top-21's routed database, through its detailed route (0
+  violations): 113 buffers in 112 chains, the repairs ending at +3.9 ps of
+  setup and +3.8 ps of hold by the pass's own count before the route. The
+  clock report (scripts/clock_report.tcl) on that database, with the flow's
+  own extraction of it in place of the sign-off run's parasitics, read
+  clk_dsp's spread as 98.4 ps (446.9 to 545.4 ps; the tiles' registers 470 to
+  520 ps), under the 100 ps. That database had no sign-off run, and its
+  timing after the route was not read. The rail-stub step runs before
+  legalization, so it did not judge two of the new buffers, which were not
+  yet on a row (``FLW-0905``).

@@ -52,8 +52,9 @@ starts now lands after it. Both levels are laid out again on that RTL.
   earliest sinks are spine registers of lane 1 (422.7 ps), the latest spine
   registers on far leaves of the pattern gate's tree (545.4 ps); the tiles'
   registers arrive from 463 to 510 ps. A routed-ECO step that delays the early
-  leaves was tried on one ECO pass stopped before its detailed route (run
-  top-21's record); it is not in the repository.
+  leaves, which is not in the repository, was tried as a third ECO pass on
+  top-21's routed database: the clock report on it read 98.4 ps, with the
+  flow's extraction and no sign-off run (run top-21's record).
 - The sizes: the tile's 69,090 and the top's 50,761 synthesized cells are over
   the requirement's estimates of 30,000 and 17,000 (signoff/pending, tile-cells
   and top-cells), and the locked planned sizes are twice those estimates

@@ -142,14 +142,15 @@ clamped to +/-63.
 An item that moves on ``fb_*`` enters the FIFO at the first clk_fec edge after
 its transfer, or later while the FIFO is full. STATUS[0] is set at most three
 clk_dsp cycles after that edge and stays set while an item is in the FIFO or
-the estimator. With clk_fec at its rated frequency it stays set until every
-accepted item has been applied, so a 0 read three or more clk_dsp cycles after
-the first clk_fec edge that follows the last transfer shows that every item has
-been applied. An item that moves at the last clk_fec edge before clk_fec stops
-waits in the port, unseen by STATUS[0], until clk_fec runs again. With clk_fec
-much slower than clk_dsp, STATUS[0] can also fall for a few cycles while items
-wait in the port for room in a full FIFO. FB_ITEMS, against the number of
-transfers, shows every case.
+the estimator. With clk_fec running at its rated frequency it stays set until
+every accepted item has been applied, so a 0 read three or more clk_dsp cycles
+after the first clk_fec edge that follows the last transfer shows that every
+item has been applied. Items still in the port when clk_fec stops (one that
+moved at the last edge, and any held there while the FIFO was full, however
+many edges before the stop it moved) wait there, unseen by STATUS[0], until
+clk_fec runs again. With clk_fec much slower than clk_dsp, STATUS[0] can also
+fall for a few cycles while items wait in the port for room in a full FIFO.
+FB_ITEMS, against the number of transfers, shows every case.
 
 The table entry is
 ``{lsh[4:0], mu3, mu2, mu1, mu0, M33, M23, M22, M13, M12, M11, M03, M02, M01, M00}``

@@ -18,9 +18,8 @@ logic; drawn by flow/top/picture.py from its final DEF without nets and fill).
 
 ## Status
 
-Both levels are signed off: SIGNOFF PASS for the tile (run tile-10) and for
-the top (run top-21). One target of the requirements is still missed, by the
-own clock report: clk_dsp's spread across the hierarchy (below). After the
+Not signed off: both levels give SIGNOFF PASS (tile-10, top-21), and the own
+clock report misses clk_dsp's spread across the hierarchy (below). After the
 RTL freeze two faults were mended in the RTL, each with its failing bench run
 (commit 1718dc8): the tile's distances are exact through the minimum search
 (21 bits, where a 16-bit limit had given large samples LLRs of 0), and a

@@ -146,7 +146,7 @@ top_stage() {
       flow/common/post_cts.tcl"; output=$TOP_RESULTS/4_cts.odb ;;
     route) files="flow/top/pre_grt.tcl flow/top/grt_layers.tcl flow/top/post_grt.tcl"; output=$TOP_RESULTS/5_3_fillcell.odb ;;
     eco) files="flow/top/eco.tcl flow/top/hold_left.tcl flow/top/slew_drivers.tcl flow/top/regfile_clocks.tcl
-      flow/top/trunk_registers.tcl flow/top/rail_stubs.tcl
+      flow/top/trunk_registers.tcl flow/top/rail_stubs.tcl flow/top/clock_spread.tcl
       flow/top/grt_layers.tcl flow/common/eco_lib.tcl flow/common/eco_extract.tcl flow/common/scan_out_buffers.tcl"
       output=$TOP_RESULTS/5_5_eco.spef ;;
     finish) files="flow/top/layer_rc.tcl"; output=$TOP_RESULTS/6_final.odb ;;

@@ -2,7 +2,8 @@
 # On the routed database, with the routed wires' own parasitics at each corner: scan outputs that
 # still lack a port buffer get one, clock leaves whose slew is high get a stronger driver, registers
 # hung on the tree's trunk move to a leaf, clock cells on rail stubs move to a via, and
-# hold misses that the detailed route left are repaired. Unchanged cells are locked around
+# clk_dsp's early sinks are delayed toward its latest, and hold misses that the detailed route left
+# are repaired. Unchanged cells are locked around
 # legalization, so only new, resized and moved cells move, and only their nets and the clock nets
 # whose pins changed are routed again. It runs in two passes (flow/top.mk): ECO_INPUT is the
 # routed and filled database that a pass starts from, ECO_STEM names its parasitics, guides and
@@ -68,6 +69,23 @@ set trunk_nets [trunk_registers_down $clock_slew_limit]
 # level up (flow/top/regfile_clocks.tcl); the nets whose pins changed are routed again.
 source flow/top/regfile_clocks.tcl
 set regfile_nets [regfile_clocks_up 30.0]
+
+# CLOCK SPREAD
+# In the first pass, sinks of clk_dsp that arrive more than 75 ps before its latest, a tile's
+# latest register included, are delayed toward it by chains of buffers (flow/top/clock_spread.tcl),
+# so that the spread across the hierarchy keeps within its 100 ps. The 25 ps kept back are for the
+# routes: in run top-22 the second pass's chains delayed their leaves by 16.5 to 40.2 ps (24.4 ps
+# on average) once routed, and leaves that it had left came up to 14.2 ps earlier once the nets
+# above them were routed again. A pass whose input already has chains adds none, and repairs on
+# their routed wires: in run top-22 the step ran in both passes, and each of sign-off's setup and
+# hold misses (-11.1 ps at SS, -9.3 ps at FF) had a register clocked through a chain that the
+# second pass had added, whose delay its repairs had only estimated.
+source flow/top/clock_spread.tcl
+if {[clock_spread::chains] == 0} {
+  clock_spread::run clk_dsp 100.0 25.0
+} else {
+  utl::info FLW 948 "[clock_spread::chains] clock spread buffers from the pass before; none added"
+}
 
 # CLOCK CELLS ON RAIL STUBS
 # A cell that drives a clock net more than 2.7 um from its rails' nearest via is set on the
@@ -164,7 +182,20 @@ eco_legalize $block $masters $locked
 # nets of the clock cells moved to a via. Rerouting the nets of every cell within a micron of a changed one (11,000 nets in a
 # trial on run top-04) did not keep the router from stopping on an untouched net's pin (DRT-1231)
 # and slowed the route, so only the pins on which a try stopped are added (flow/flow.mk).
-eco_unroute $block $masters [concat $trunk_nets $regfile_nets [rail_stubs_nets $stub_cells 2.7]]
+# In runs top-20 and top-21 the first pass's detailed route stopped on this pin, on a net that the
+# pass had not touched, and the pass ran again with its net routed anew, 45 minutes later: its net
+# is routed anew from the start.
+set stop_nets {}
+foreach pin_name {{u_inverter.offdiagonal_q\[0\]\[135\]$_DFFE_PP_/SI}} {
+  set split_at [string last "/" $pin_name]
+  set inst [$block findInst [string range $pin_name 0 [expr {$split_at - 1}]]]
+  if {$inst eq "NULL" || [$inst findITerm [string range $pin_name [expr {$split_at + 1}] end]] eq "NULL"} {
+    utl::warn FLW 909 "No pin $pin_name; its net is not routed anew"
+    continue
+  }
+  lappend stop_nets [[$inst findITerm [string range $pin_name [expr {$split_at + 1}] end]] getNet]
+}
+eco_unroute $block $masters [concat $trunk_nets $regfile_nets [rail_stubs_nets $stub_cells 2.7] $stop_nets]
 global_route -end_incremental
 # Back to the top's range (flow/top/grt_layers.tcl) before the detailed route.
 write_guides $::env(RESULTS_DIR)/$::env(ECO_STEM).guide

@@ -452,6 +452,26 @@ Flow settings
   In a trial of the tree step on run top-13's placement the tiles' registers
   came 425 to 486 ps after the port and the top's 460 to 600 ps; with the tile
   pins in the balance all sinks came 476 to 599 ps.
+- The branch balance matches means, not extremes: on run top-21's routed top,
+  flat with tile-10, the clock report (scripts/clock_report.tcl) read clk_dsp's
+  sinks from 422.7 to 545.4 ps at SS, a spread of 122.6 ps against the limit
+  of 100, with the tiles' registers from 463 to 510 ps. The first routed ECO
+  pass therefore finds, on its extracted wires, the latest sink of clk_dsp (a
+  tile's being its clock pin's arrival plus the latest clock tree path of the
+  tile's slow Liberty) and delays every sink more than 75 ps before it by a
+  chain of ``BUFx4`` (flow/top/clock_spread.tcl): ahead of the leaf driver
+  where all the leaf's loads are sinks, otherwise ahead of the early sinks
+  alone. A chain is counted at 25 ps a buffer and cut short where it would
+  take a sink of its net within 25 ps of the latest. Its buffers stand on the
+  row under their loads' centre, so that the rail-stub step judges them. The
+  second pass adds no chain and repairs on the chains' routed wires: in run
+  top-22, with chains in both passes, every sign-off slack miss had a
+  register behind a chain of the second pass. The 25 ps kept back cover the
+  route: in that run the second pass's chains delayed their leaves by 16.5 to
+  40.2 ps, and leaves that it had left came up to 14.2 ps earlier once the
+  nets above them were routed again. In run top-23 the first pass put 293
+  buffers in 278 chains, one ahead of each tile's clock pin among them, and
+  the clock report read 456.7 to 544.1 ps, a spread of 87.5 ps.
 - Before the tree, each clock gate of the top moves to the centre of its
   registers' bounding box (flow/top/pre_cts.tcl), since the tree builder joins
   the gate to the middle of the span of its registers. In the same trials the
@@ -490,7 +510,8 @@ Flow settings
   than 80 ps at SS the strongest tree buffer, moves a register clock pin over
   that bound on a trunk net (one that also drives tree buffers) to the leaf
   below it whose driver is nearest (flow/top/trunk_registers.tcl), moves the
-  register files' clock buffers up a level where they are late (above), sets
+  register files' clock buffers up a level where they are late (above), in
+  the first pass delays clk_dsp's early sinks toward its latest (above), sets
   every cell that drives a clock net more than 2.7 um from its rails' nearest
   via on its VDD rail's nearest via (flow/top/rail_stubs.tcl, below), makes
   stronger the driver

@@ -13,13 +13,18 @@ hardened tile `sdm_tile`.
 
 ![routed top](runs/top_routed.png)
 
-The routed top of run top-21 (cell outlines by kind: tiles, register files, flops, buffers,
+The routed top of run top-23 (cell outlines by kind: tiles, register files, flops, buffers,
 logic; drawn by flow/top/picture.py from its final DEF without nets and fill).
 
 ## Status
 
-Not signed off: both levels give SIGNOFF PASS (tile-10, top-21), and the own
-clock report misses clk_dsp's spread across the hierarchy (below). After the
+Not signed off yet: in run top-23 (`make signoff RECORD=1` on commit d9bdedb
+with tile-10) both levels give SIGNOFF PASS and every own script passes, but
+that run took the stages whose inputs had not changed from their stamps (the
+tile's whole build and the top's up to its route; some of the tile's stamps
+were written by hand, as tile-10's record says). Sign-off asks for one run that
+rebuilds every level from a clean checkout, and none has been made on this
+flow. After the
 RTL freeze two faults were mended in the RTL, each with its failing bench run
 (commit 1718dc8): the tile's distances are exact through the minimum search
 (21 bits, where a 16-bit limit had given large samples LLRs of 0), and a
@@ -28,7 +33,7 @@ starts now lands after it. Both levels are laid out again on that RTL.
 
 - Tile: run tile-10 (runs/tile-10-small-drives.rst) is the tile of record:
   SIGNOFF PASS with 26 checks, on the tile RTL of commit 1718dc8 and the flow
-  of commit f25d8af; its sign-off run passed again in run top-21's
+  of commit f25d8af; its sign-off run passed again in run top-23's
   `make signoff`. The tile uses the kit's small drives, which took its
   synthesized area from 7,794 to 6,238 um2, so it meets its 52% inside the
   fixed outline (47.9% at global placement, 51.6% routed). Its routed ECO runs
@@ -36,71 +41,63 @@ starts now lands after it. Both levels are laid out again on that RTL.
   The stamps of its stages up to the route, and of its ECO, were written by
   hand with the driver's own hash when only the ECO's recipe had changed (the
   record says how).
-- Top: run top-21 (runs/top-21-trunk-registers-and-rail-stubs.rst),
-  `make signoff RECORD=1` on commit 556897d with tile-10, routed through both
-  ECO passes to GDS: SIGNOFF PASS with 29 checks. Setup +9.5 ps at SS, hold
-  +3.6 ps at FF. Two steps of the routed ECO took run top-20's two misses away:
-  - a register hung by the tree builder on a trunk net of the clock tree, 72 um
-    from that net's driver, moves to the nearest leaf below it: the worst clock
-    pin slew at TT is now 35.7 ps against 60 ps (top-20: 176.08 ps);
-  - clock cells at the ends of row segments beside the register files, more
-    than 2.7 um from their rails' nearest via, move onto a via: the VDD drop is
-    now 1.42% against 1.6% (top-20: 1.6043%), VSS 1.54%.
-- Open: clk_dsp's spread across the hierarchy is 122.6 ps against 100 ps
-  (scripts/clock_report.tcl on top-21; signoff/pending, clock-hierarchy). The
-  earliest sinks are spine registers of lane 1 (422.7 ps), the latest spine
-  registers on far leaves of the pattern gate's tree (545.4 ps); the tiles'
-  registers arrive from 463 to 510 ps. A routed-ECO step that delays the early
-  leaves, which is not in the repository, was tried as a third ECO pass on
-  top-21's routed database: the clock report on it read 98.4 ps, with the
-  flow's extraction and no sign-off run (run top-21's record).
+- Top: run top-23 (runs/top-23-clock-spread-first-pass.rst), routed through
+  both ECO passes to GDS: SIGNOFF PASS with 29 checks. Setup +6.5 ps at SS,
+  hold +5.8 ps at FF. The first ECO pass delays clk_dsp's sinks that arrive
+  more than 75 ps before its latest by chains of buffers
+  (flow/top/clock_spread.tcl; 293 buffers in 278 chains), and the second pass
+  repairs on their routed wires. The own clock report now reads clk_dsp's
+  spread across the hierarchy as 87.5 ps against 100 ps (top-21: 122.6 ps).
+  Run top-22 (runs/top-22-clock-spread-in-both-passes.rst) had run the step
+  in both passes: its spread was 99.1 ps, but sign-off failed on slack (setup
+  -11.1 ps, hold -9.3 ps), every miss behind a chain of the second pass.
 - The sizes: the tile's 69,090 and the top's 50,761 synthesized cells are over
   the requirement's estimates of 30,000 and 17,000 (signoff/pending, tile-cells
   and top-cells), and the locked planned sizes are twice those estimates
   (limits-cells).
 - CI (`.ci/run` in a fresh clone, empty HOME) at commits 0b9b07e, f25d8af,
-  3279a08 and ea35174: `10 passed, 0 failed`. The commits after ea35174
-  change records, the README and the pending list.
-- `make handoff` ran on top-21's final database and ended without an error
+  3279a08, ea35174 and d9bdedb: `10 passed, 0 failed`. The commits after
+  d9bdedb change records, documents, the README and the pending list.
+- `make handoff` ran on top-23's final database and ended without an error
   (doc/integration.rst; Commands, below).
-- The top figures below are top-21's; the tile figures are tile-10's.
+- The top figures below are top-23's; the tile figures are tile-10's.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | throughput | 8 symbols a cycle | 8 | bench `+test=workload`, signoff bench |
 | sample to LLR latency | at most 20 cycles | 19 | bench `+test=workload`, signoff bench |
-| bench runs on RTL | all pass | 12 of 12 (16 of 16 items) | signoff bench in CI at commit ea35174; top-21 |
-| coverage | 90% of lines and branches | 99.8% and 99.6% | signoff coverage (top) in CI at commit ea35174 |
-| mutants, top | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | signoff mutants (top) in CI at commit ea35174 |
+| bench runs on RTL | all pass | 12 of 12 (16 of 16 items) | signoff bench in CI at commit d9bdedb; top-23 |
+| coverage | 90% of lines and branches | 99.8% and 99.6% | signoff coverage (top) in CI at commit d9bdedb |
+| mutants, top | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | signoff mutants (top) in CI at commit d9bdedb |
 | mutants, tile | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | signoff mutants (tile), tile-10 |
-| tile sign-off | SIGNOFF PASS | PASS, 26 checks | tile-10 (again in top-21's run) |
+| tile sign-off | SIGNOFF PASS | PASS, 26 checks | tile-10 (again in top-23's run) |
 | tile setup, func, SS | slack at least 0 | +7.5 ps | tile-10 |
 | tile hold, func, FF | slack at least 0 | +5.6 ps | tile-10 |
 | tile port-register skew and mean latency | 45.5 ps | 10.0 ps, 194 ps | tile-10 |
 | tile utilization | 52% final | 51.6% routed, 47.9% at global placement | scripts/utilization.tcl and scripts/check_tile_floorplan.tcl on tile-10 |
 | tile static IR drop | at most 0.8% | 0.177% VDD, 0.175% VSS | tile-10 |
 | tile power on the workload | | 14.9 mW | tile-10 |
-| top setup, SS, TT and FF | slack at least 0 | +9.5 ps at SS (`u_inverter.mark_q[9]` to `u_config.counter[0][61]`), +196.6 ps at TT, +266.8 ps at FF | top-21 |
-| top hold | slack at least 0 | +16.1 ps at SS, +14.2 ps at TT, +3.6 ps at FF | top-21 |
-| top slew | 320 ps | 291.1 ps at SS (electrical, 13 of 13 items) | top-21 |
-| top clock slew at TT | 60 ps | 35.7 ps, 0 of 8,570 pins over | top-21 |
-| top static IR drop | at most 1.6% | 1.42% on VDD, 1.54% on VSS | top-21 |
-| top DRC, LVS, routing | clean | clean | top-21 |
-| top sign-off | SIGNOFF PASS | PASS, 29 checks | top-21 |
-| top power on the workload | | 182.5 mW | top-21 |
-| flat timing across the hierarchy | slack at least 0 | setup +7.5 ps at SS (inside a tile), +161.4 ps at FF; hold +16.1 ps at SS, +3.6 ps at FF | scripts/flat_sta.tcl on top-21 |
-| clk_dsp across the hierarchy | 595 ps, 100 ps | 545.4 ps, 122.6 ps (the spread misses) | scripts/clock_report.tcl on top-21 |
-| SLVT share | at most 32% of cells | tile 31.0%, top 7.3%, block 28.8% | scripts/utilization.tcl on tile-10 and top-21 |
-| idle against full-load power | at most 15% | 2.2% (7.30 of 327.3 mW, own window) | scripts/power_ratio.py on top-21 |
-| scan shift through every chain | all pass | 36 chains pass on top-21 with tile-10 | scripts/scan_shift.py on top-21 |
+| top setup, SS, TT and FF | slack at least 0 | +6.5 ps at SS (`u_inverter.error_skip` to `u_config.counter[2][31]`), +183.4 ps at TT, +261.9 ps at FF | top-23 |
+| top hold | slack at least 0 | +7.6 ps at SS, +7.8 ps at TT, +5.8 ps at FF | top-23 |
+| top slew | 320 ps | 291.1 ps at SS (electrical, 13 of 13 items) | top-23 |
+| top clock slew at TT | 60 ps | 36.0 ps, 0 of 8,570 pins over | top-23 |
+| top static IR drop | at most 1.6% | 1.42% on VDD, 1.54% on VSS | top-23 |
+| top DRC, LVS, routing | clean | clean | top-23 |
+| top sign-off | SIGNOFF PASS | PASS, 29 checks | top-23 |
+| top power on the workload | | 182.5 mW | top-23 |
+| flat timing across the hierarchy | slack at least 0 | setup +6.5 ps at SS, +161.9 ps at FF; hold +13.4 ps at SS, +5.6 ps at FF | scripts/flat_sta.tcl on top-23 |
+| clk_dsp across the hierarchy | 595 ps, 100 ps | 544.1 ps, 87.5 ps | scripts/clock_report.tcl on top-23 |
+| SLVT share | at most 32% of cells | tile 31.0%, top 7.2%, block 28.8% | scripts/utilization.tcl on tile-10 and top-23 |
+| idle against full-load power | at most 15% | 2.2% (7.27 of 327.5 mW, own window) | scripts/power_ratio.py on top-23 |
+| scan shift through every chain | all pass | 36 chains pass on top-23 with tile-10 | scripts/scan_shift.py on top-23 |
 
 The static drop maps from the sign-off runs' voltage files are
-runs/tile_ir_map.png (run tile-10) and runs/top_ir_map.png (run top-21).
+runs/tile_ir_map.png (run tile-10) and runs/top_ir_map.png (run top-23).
 
 `make signoff` runs a stage again only when its inputs' content has changed
 (each stage's stamp hashes the stage before and its own files, at both
 levels; CI checks that every flow file is listed by a stage or named as read
-by none). Its latest run that reached the top's sign-off is top-21, above.
+by none). Its latest run that reached the top's sign-off is top-23, above.
 
 The RTL is frozen (specification, RTL freeze) with both outlines: the tile at
 114.75 x 142.83 um and the top at 488.43 x 394.20 um.
@@ -163,7 +160,7 @@ ran on top-12 (runs/top-12-drivers-first-and-register-file-clocks.rst). Since
 commit b4f1192 it writes each mode's constraints as plain SDC (write_sdc),
 each port budget naming the register clock pin that the sign-off command's
 helper chose, reads them back and stops unless they time the same; that form
-ran on top-14's and top-21's final databases.
+ran on top-14's, top-21's and top-23's final databases.
 
 Other targets: `make bench`, `make coverage`, the tile stages `tile-synth`,
 `tile-floorplan`, `tile-place`, `tile-cts`, `tile-route`, `tile-eco`,

@@ -39,6 +39,8 @@ for each run that decided something.
 | top-19 | gabbro_sdm | the top on the final tile-10 (commit f25d8af), to global route; stopped two minutes into the detailed route (11:36 UTC) | +0.04 (repair at global route) | 0 | +10.0 (repair at global route) | 0 | not routed | not measured | top-19-on-tile-10-to-global-route.rst |
 | top-20 | gabbro_sdm | make signoff RECORD=1 at commit 82000c2 on tile-10, from global route: route, two routed ECO passes (the first run twice after DRT-1231), GDS, sign-off run with --record (FAIL: clocks, one clock pin's slew at TT, 176.08 ps against 60; ir, VDD 1.6043% against 1.6) | +9.8 | 0 | +13.7 at SS, +2.9 at FF | 0 | 0 (router), 0 (deck) | 8,894 own cells | top-20-on-tile-10.rst |
 | top-21 | gabbro_sdm | make signoff RECORD=1 at commit 556897d on tile-10, from the routed ECO: two passes with the trunk-register and rail-stub steps (the first run twice after DRT-1231), GDS, sign-off run with --record (SIGNOFF PASS, 29 checks) | +9.5 | 0 | +16.1 at SS, +3.6 at FF | 0 | 0 (router), 0 (deck) | 8,904 own cells | top-21-trunk-registers-and-rail-stubs.rst |
+| top-22 | gabbro_sdm | make signoff RECORD=1 on commit e491eb5 with the clock spread step, uncommitted, in both routed ECO passes: GDS, sign-off run with --record (FAIL: slack, every miss on a register behind a chain of the second pass); clock report spread 99.1 ps | -11.1 | -44.8 | -1.3 at SS, -9.3 at FF | 0 | 0 (router), 0 (deck) | 8,952 own cells | top-22-clock-spread-in-both-passes.rst |
+| top-23 | gabbro_sdm | make signoff RECORD=1 at commit d9bdedb on tile-10, from the routed ECO: the clock spread step in the first pass (293 buffers in 278 chains), two passes, GDS, sign-off run with --record (SIGNOFF PASS, 29 checks); clock report spread 87.5 ps | +6.5 | 0 | +7.6 at SS, +5.8 at FF | 0 | 0 (router), 0 (deck) | 8,969 own cells | top-23-clock-spread-first-pass.rst |
 
 Hold is not timed before the clock tree. From tile-03 on, slack is sign-off's,
 on extracted parasitics with propagated clocks.
